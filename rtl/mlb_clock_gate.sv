@@ -6,7 +6,7 @@ module mlb_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_L cell (
+  ICGx1_ASAP7_75t_L gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
