@@ -1,0 +1,189 @@
+============================
+Canvasback-MLB design review
+============================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets and reported only faults they
+could show.
+
+Rows 1 to 14 restate the findings of the architecture review
+(*Canvasback-MLB design review of the architecture plan*, section Findings), in
+its order. Rows 15 to 20 are the cases of a second review of the revised plan.
+Every fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A spilled event needed 88 bits against a 64-bit overflow row, so each
+       spill took two writes. With both ports spilling in one cycle, four
+       writes met one write port while both readys stayed high, and the
+       workload's first writes fell into overflow and halved the word rate.
+     - high
+     - The net base is checked at ingress, a row holds one event with its slot
+       in a flop side array, and one spill is taken a cycle (the older head
+       first, the other waits in its head). The workload writes every slot
+       before its window.
+     - overflow (both ports spilling), workload
+   * - 2
+     - Delta G was granted with nothing queued. An event of G was accepted in
+       cycle 0 and was in lane decode in cycle 1, when done(G) was reported
+       and the window moved, so the event landed in the bucket of G+4 or was
+       counted late.
+     - high
+     - Head and skid registers count as in flight for done. The base moves only
+       with the done handshake, and a bucket write in that cycle uses the old
+       base.
+     - window, sequencer
+   * - 3
+     - Slot 5 bit 0 returned in cycle t, slot 9 in t+1 and slot 5 bit 1 in
+       t+2. The write-back of the first run and the read for the third event
+       met on one edge, the read returned the old word, and bit 0 was lost.
+     - high
+     - The last written slot and word are held and forwarded into the merge,
+       inside the one-cycle loop.
+     - returns (A, B, A and A, idle, A)
+   * - 4
+     - Two runs of one word in lane 0 went to word_out0 and word_out1 in round
+       robin. With word_out0 held, the second event was accepted before the
+       first.
+     - high
+     - Each lane is tied to one word output, even lanes to port 0 and odd
+       lanes to port 1.
+     - returns (with word_out ready held low)
+   * - 5
+     - A core reset reloaded port 3's counter to the limit with 10 events
+       outstanding, and the port later counted 26 credits against a 16-entry
+       buffer. Inbound buffers were flushed without returning credits, a limit
+       written after the reset was never loaded, and a limit below 4 never
+       covered a group.
+     - high
+     - The core reset is the link reset, so the gate array's side is reset with
+       it. Each port counts outstanding events from zero against the current
+       limit, which lies between 16 and 63.
+     - core_reset, registers (limit below 16)
+   * - 6
+     - With delta 5000 granted and the sequencer waiting for its done, a core
+       reset cleared the window. Every event stamped 5000 then fell beyond it,
+       and done(5000) never came.
+     - high
+     - The sequencer's state is reset with the core reset and it grants its
+       open delta again. The word ports wait for the sweep and for that grant.
+     - core_reset
+   * - 7
+     - A register reset cleared the held address and data just before the core
+       side sampled them under a request it had already seen. A core reset
+       between a map entry's two writes cleared the staging word, and the high
+       write committed a zero low half.
+     - high
+     - Only the handshake flops are reset. A high-half write commits only if a
+       low half was staged since the last core reset.
+     - reg_reset (request in flight), core_reset (reset between the two
+       halves)
+   * - 8
+     - Returns of delta 7 still in the bridge when delta 8 was granted went out
+       stamped 9, and done ignored the return path.
+     - high
+     - The return tag carries the low two bits of the evaluated delta, a run
+       ends when they change, and seq_idle shows that nothing is held on
+       either path.
+     - returns (delta bits change), sequencer
+   * - 9
+     - The latency table claimed two spare cycles. Registers close cycles 0 to
+       6, so the first valid shows in cycle 7, and two more cycles give 9.
+     - medium
+     - The plan states one spare cycle and where a stage can be removed.
+     - latency
+   * - 10
+     - With overflow regions shared by all lanes, lane 0 blocked for credit
+       with its entries at the head of a region kept lane 3 from refilling,
+       which is the whole-queue stall that stepping B removes.
+     - medium
+     - Each lane and bucket has its own region of four rows, refilled in round
+       robin over the lanes.
+     - overflow, starvation
+   * - 11
+     - Eight ports of four slots carry 32 events a cycle, against 36 needed at
+       9 lanes. At 7 lanes, words of 16 changed bits need 32 a cycle against
+       28.
+     - medium
+     - LANES stays at most 8, and the workload's words change a multiple of
+       four bits, 2 x LANES on average.
+     - workload
+   * - 12
+     - The plan's own storage comes to 16,000 to 18,000 flops. 13,000 SDFH
+       flops alone left 0.064 um2 for every other cell, and 140 x 196 um would
+       sit at 72%. The macro inputs' hold buffers add several thousand cells.
+     - medium
+     - The estimate is 12,000 um2 of cells and about 151 x 211 um, replaced by
+       the first placement, with LANES set on placed cells.
+     - layout run (utilization in the floorplan check)
+   * - 13
+     - Side by side, lane 0's value store faced the back of lane 1's, and its
+       144 signal pins and hold buffers had to fit a narrow gap, with the
+       wires climbing to M6.
+     - medium
+     - Each pair of value stores and of shadows is mirrored around its logic.
+     - layout run (macro orientation in the floorplan check, router DRC)
+   * - 14
+     - Every lane's 107-bit group and the inbound heads crossed mid-height,
+       about 1,100 vertical wires against an 11 um column.
+     - medium
+     - Groups travel as the gate net base with four indices (60 wires), the
+       additions happen after the port multiplexer, and the column keeps 21 um
+       of routing width.
+     - layout run (global route overflow in the column)
+   * - 15
+     - Events queued for the next delta held seq_idle low, so the sequencer
+       never granted that delta, and the quadrants deadlocked.
+     - high
+     - seq_idle ignores events for deltas later than the granted one. The
+       bench's sequencer waits for seq_idle.
+     - sequencer
+   * - 16
+     - A delta could be reported done before the engines had sent its events,
+       right after the first grant or when both engines paused.
+     - high
+     - The new seq_sent input. Done needs it high, sampled after the grant.
+     - sequencer
+   * - 17
+     - The gate array held four inbound credits while the bridge swept its
+       memories and could not take events, so bits were lost and the port hung.
+     - high
+     - Inbound credits start at zero, and the bridge sends four on each
+       gate_in credit output when the sweep ends.
+     - core_reset
+   * - 18
+     - After a core reset a gate net left at 1 could never be driven to 0, and
+       the return side had the same fault.
+     - high
+     - First-use bits a slot in each direction. The first outbound word sends
+       every bit within its width, and the first return run always emits.
+     - core_reset (first-use words both ways)
+   * - 19
+     - A newer event on word port 0 could pass an older event for the same net
+       that waited on port 1, when both had to spill.
+     - high
+     - Events are served in acceptance order across the ports, with port 0
+       first only for events accepted in the same cycle. The order holds for
+       skid registers and for heads that both wait.
+     - same_net
+   * - 20
+     - After a register reset, a new request could corrupt an access that the
+       core side was still finishing.
+     - medium-high
+     - A synchronized busy level from the core side, reset to busy in the
+       register domain. The front end takes no request until it reads low.
+     - reg_reset
+
+The architecture review's smaller points are fixed as well: a register map
+access takes the map port only in a cycle with no map read due, the flow takes
+the SDF and ICG cells off the platform's don't-use list, and the macro halos are
+set for each side instead of the stock 10 um.

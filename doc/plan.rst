@@ -1,0 +1,1010 @@
+============================
+Canvasback-MLB specification
+============================
+
+Canvasback-MLB is the bridge between the RTL operator engines of one
+evaluation quadrant and the gate array. It turns each word event from the
+engines into bit events for the gate array, and it turns the bit events that
+come back into word events for the engines. The chip carries four copies, one
+a quadrant. We harden one copy flat in ASAP7, with the core clock at 900 ps at
+SS (0.63 V, 100 C), about 80,000 placed cells and 25 SRAM macros.
+
+This document is the source of the rules that the RTL, the reference model and
+the testbench are held to. What is seen at each port and register, and the
+outcome wherever two requests meet, is given in *Canvasback-MLB ports and
+registers*. The architecture review and its follow-up are kept in
+*Canvasback-MLB design review*.
+
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top module
+     - ``mlb``
+   * - Sign-off configurations
+     - ``mlb`` (base revision), ``mlb_b`` (stepping B)
+   * - Modes
+     - ``func``, ``shift``
+   * - Clocks
+     - ``core_clk`` (0.9 ns), ``reg_clk`` (8 ns, asynchronous to core_clk),
+       both 10 ns in shift mode
+   * - Resets
+     - ``core_rst_n``, ``reg_rst_n``, active low
+   * - Sizing parameter
+     - ``LANES``, 8 (usable from 5 to 8)
+   * - Fixed sizes
+     - 8 gate-side ports, 2 word ports, 4 delta buckets, 2-entry bucket FIFO,
+       4-row overflow region, 128 slots a lane, 3-entry mask FIFO, 4-entry
+       egress FIFO, 4-entry inbound buffer
+   * - Port prefixes
+     - ``word_`` (west), ``gate_`` (east), ``reg_`` and ``seq_`` (north),
+       ``scan_``
+   * - Macros
+     - ``fakeregfile_128x64`` (two-port, 8.36 x 33.6 um),
+       ``fakeram7_128x64`` (single-port, 16.72 x 21.6 um)
+   * - Wrappers
+     - ``mlb_ram_2p``, ``mlb_ram_1p``, ``mlb_clock_gate``, ``mlb_sync``
+
+Only the wrappers name a kit cell or macro. The port list is the same for
+every value of LANES.
+
+In this document "cycle t" is the time between core_clk edges t and t+1. A
+register written "at the end of cycle t" shows its new value in cycle t+1.
+
+
+Formats
+=======
+
+Net ID (24 bits)
+  Bits [3:0] are the lane, bits [10:4] the slot (0 to 127) and bits [23:11]
+  the net base. Each bridge owns one contiguous range of boundary nets, so the
+  net base of every event must equal the NET_BASE register.
+
+Boundary map entry (64 bits, one a slot and lane)
+  Bits [23:0] are the gate net base, [29:24] the width minus one, [32:30] the
+  destination gate-side port and [33] the valid bit. Bits [63:34] are
+  reserved and must be zero.
+
+Outbound bit event (25 bits)
+  Bit 24 is the value and bits [23:0] the gate net, which is the entry's gate
+  net base plus the bit index.
+
+Returning bit event (25 bits)
+  Bit 24 is the value and bits [23:0] the return tag: [5:0] bit index,
+  [12:6] slot, [16:13] lane, [18:17] the low two bits of the delta that the
+  gate array evaluated, and [23:19] zero.
+
+Reassembled word event
+  The net ID is {RETURN_BASE, slot, lane}. The delta stamp is the evaluated
+  delta plus one. The bridge rebuilds the evaluated delta from the two tag
+  bits against the last granted delta G as
+  ``G - ((G[1:0] - tag[18:17]) mod 4)``.
+
+Delta stamps are compared modulo 2^16. "Delta d is at or before delta g" means
+``(g - d) mod 2^16 < 2^15``.
+
+An event is dropped and counted when its lane is at or above LANES, its net
+base differs from NET_BASE, its lane is disabled, its map entry is not valid or
+has a nonzero reserved field, or (on return) its tag has a lane at or above
+LANES or nonzero bits [23:19]. The counters are listed in *Canvasback-MLB
+ports and registers*, section Registers.
+
+
+Data flow
+=========
+
+The outbound path runs from a word port register through ingress, the event
+queue, a lane expander and the crossbar to a gate-side port register. The
+return path runs from a gate-side inbound buffer through return steering, a
+lane reassembler and egress to a word port register.
+
+.. list-table:: Outbound stages without contention
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ingress
+     - The word port handshake completes and the event is registered in the
+       port's head register.
+   * - 1
+     - queue
+     - Lane decode, drop checks, window check and the write into the lane's
+       bucket.
+   * - 2
+     - queue
+     - The select loop chooses the bucket and pops one entry in each ready
+       lane.
+   * - 3
+     - expander
+     - Value store and boundary map read.
+   * - 4
+     - expander
+     - Compare, changed-bit mask and value store write.
+   * - 5
+     - expander
+     - The four lowest changed bits become the lane's group.
+   * - 6
+     - crossbar
+     - Port grant, gate net addition and the gate-side output register.
+   * - 7
+     - port
+     - The first bit event is valid at the gate-side port.
+
+A returning bit event that arrives in cycle 0 is buffered at the end of cycle
+0, steered in cycle 1, reads the shadow in cycle 2 and merges in cycle 3. A run
+of one event ends in cycle 4, the egress port register takes the word in cycle
+5, and, if the run changed its word, the word event is valid at its word port
+in cycle 6.
+
+
+Ingress
+=======
+
+``mlb_ingress`` registers both word ports. Each port n has a head register, a
+skid register and a registered ready.
+
+* word_in{n}_ready in cycle t+1 is high when, in cycle t+1, the bridge is active
+  (see Resets and the sweep), a window base has been set by a grant, and the
+  skid register is empty. The event is accepted in a cycle with valid and
+  ready high.
+* In every cycle the head, if valid, is offered to the queue, which answers
+  taken or not.
+* If the head is empty or taken, the head is loaded at the end of the cycle
+  from the skid register if it is valid, else from the event accepted in this
+  cycle, and the skid register empties.
+* If the head is not taken, it stays, and an event accepted in this cycle goes
+  into the skid register. Ready then falls in the next cycle.
+
+Each engine sends the events of one port in non-decreasing delta order.
+
+Checks on the head
+------------------
+
+The queue checks an offered head in the head's cycle, in this order.
+
+#. Drop. The lane is at or above LANES, bits [23:11] differ from NET_BASE, or
+   the lane's bit in CONTROL.lane_enable is 0. The head is taken, nothing is
+   stored and DROP_WORD counts it. A dropped head is always taken.
+#. Window. With base the window base and ``off = (delta - base) mod 2^16``:
+
+   * ``off < 4``: the target is bucket delta[1:0].
+   * ``off >= 2^15`` (stamped before the base): the event is late. The target
+     is bucket base[1:0], the oldest open bucket, and LATE_WORD counts the
+     event when it is taken.
+   * ``4 <= off < 2^15``: the event is beyond the window. It has no target and
+     waits in its head.
+   * While seq_done_valid is high, a head with ``off = 0`` or a late head has
+     no target and waits. After the done handshake it is late against the new
+     base. This keeps an event that breaks the engines' seq_sent promise out of
+     a bucket that is about to take the stamp base+4.
+#. Storage in the target lane and bucket, by the rules of the next section.
+
+Order between the ports
+-----------------------
+
+Two events are ordered by the cycle in which their handshakes completed. Of
+two events accepted in the same cycle, the one on port 0 counts as older. The
+ingress keeps this order for the up to four events it holds, however long they
+wait.
+
+* The queue serves the older head first in every choice it makes in a cycle:
+  the order of two writes into one FIFO, and the single spill.
+* An event is not taken while the other port holds an older event, in its head
+  or its skid register, that has a target in the same lane and bucket and is
+  not stored in this cycle.
+* An event without a target (beyond the window, or held while done is
+  pending) holds back nothing, because it can land in that bucket only after
+  the bucket has been reported done.
+
+One way to keep the order is a count on each port 0 entry of the port 1
+entries accepted before it, decremented whenever port 1's head is taken. Port
+1's head is then the older one exactly when port 0's head has a nonzero count.
+
+
+Event queue
+===========
+
+``mlb_queue`` holds word events as {slot, value} in four delta buckets,
+addressed by delta[1:0], over the window of four deltas that starts at the
+window base. Each lane has a two-entry flop FIFO in each bucket. Behind each
+FIFO the overflow macro gives the same lane and bucket a region of four rows,
+at row address {lane[2:0], bucket[1:0], row[1:0]}. The value goes in the row
+and the slot goes in a 128 x 7 flop side array at the same index. With LANES
+below 8 the rows of the missing lanes are unused.
+
+Store (cycle 1)
+---------------
+
+The older head is placed first, then the other one.
+
+* The event goes into the FIFO when the region holds no row, no refill for
+  this lane and bucket is in flight, and the FIFO has room. Room is the count
+  at the start of the cycle plus the writes already made in this cycle. A pop
+  in the same cycle does not make room.
+* Otherwise it spills into the region when the region holds fewer than four
+  rows and this cycle's spill is unused. The count of rows includes a row whose
+  refill is in flight. The macro takes one spill a cycle, so when both heads
+  must spill, the older one spills and the other waits in its head.
+* Otherwise the event is not taken and waits at its port.
+
+Every FIFO and region update takes effect at the end of the cycle. Since an
+event goes to the region whenever the region is in use, each lane and bucket
+keeps arrival order, and no lane waits behind another.
+
+Select loop (cycle 2)
+---------------------
+
+A bucket is eligible when a grant is open and the bucket's delta (base plus
+its offset from base[1:0]) is at or before the granted delta. It is occupied
+when some lane has an entry in its FIFO or region, or a refill in flight. The
+loop takes the occupied eligible bucket with the smallest offset from the base.
+While a grant is open the base equals the granted delta, so in practice only
+the base bucket is eligible.
+
+In the selected bucket every lane pops its FIFO head when the FIFO holds an
+entry and the lane is ready (see Expander). In the base revision no lane pops
+in a cycle that follows a crossbar block (see Crossbar). The popped {slot,
+value} goes to the lane's expander at the end of the cycle, and the counts
+update then. This loop (occupancy, select, pop and count update) stays one
+cycle and has no flop inside it.
+
+Refill
+------
+
+While a grant is open the issuing bucket is base[1:0]. At most one refill is
+issued a cycle, in round-robin order over the lanes starting after the lane
+last refilled, among the lanes whose region in that bucket holds a row, has no
+refill in flight, and whose FIFO holds fewer than two entries at the start of
+the cycle.
+
+* Issue in cycle t: the macro reads row {lane, bucket, read pointer}, and the
+  read pointer advances at the end of t.
+* In cycle t+1 the row and its side-array slot are written into the FIFO. The
+  FIFO count rises and the region count falls at the end of t+1, together with
+  any pop. The refilled entry counts toward room in t+1, and a pop in t+1 takes
+  from the entries already there.
+* A spill and a refill can happen in the same cycle, because they use
+  different rows.
+
+Sequencer handshake and the window
+----------------------------------
+
+The bridge holds grant_open, granted (16 bits), base (16 bits), have_base,
+done_valid and sent_q (seq_sent registered every cycle). All reset to 0.
+
+* seq_grant_ready is a register, high when the bridge is active and no grant
+  is open.
+* Grant handshake in cycle t: at the end of t, grant_open and have_base are set
+  and granted and base take seq_grant_delta. After the first grant the
+  sequencer grants consecutive deltas (G+1 after done(G)). The bridge does not
+  check this.
+* done_valid is set at the end of cycle t when a grant is open, done_valid is
+  low, t is not the cycle right after the grant handshake, sent_q is high, and
+  nothing of the granted delta is left:
+
+  - no event stamped at or before the granted delta in a head or skid
+    register,
+  - no entry, row or refill in flight in bucket granted[1:0] of any lane,
+  - every lane's expander empty (pop register, read stage, mask FIFO and group
+    register),
+  - every crossbar output register empty (no gate_out valid bit in cycle t).
+
+  seq_done_valid is done_valid, and seq_done_delta is granted.
+* Done handshake in cycle t: at the end of t, done_valid and grant_open clear
+  and base becomes granted+1. A bucket write in cycle t still uses the old
+  base.
+* seq_sent is a level from the sequencer. High means that the engines have
+  completed every word handshake stamped at or before the last granted delta.
+  The sequencer drives it low no later than the cycle of each grant handshake
+  and raises it only after the engines have finished that delta. The cycle
+  right after the grant is excluded from done, so that the sent_q it uses is
+  always a sample taken after the grant.
+* seq_idle is a register. It is high in cycle t+1 when in cycle t the bridge
+  is active and nothing at or before the granted delta is held on either path:
+
+  - no event in a head or skid register stamped at or before the granted
+    delta, where a late event counts as an event of the window base and an
+    event held before any grant counts,
+  - no queue entry in a bucket whose delta is at or before the granted delta,
+  - every expander, crossbar output register, inbound buffer, return
+    steering stage, reassembler stage and open run empty,
+  - every egress FIFO and word output register empty.
+
+  Events held for deltas later than the granted one are ignored, so that the
+  sequencer can grant the next delta while they wait. The sequencer grants the
+  next delta only when every bridge shows seq_idle and the gate array has
+  drained.
+
+The window base moves only with the done handshake. A word event stamped at or
+before a delta already reported done is late and joins the oldest open bucket.
+
+
+Expander
+========
+
+``mlb_expander`` (one a lane) has the stages P (popped register), R (read
+stage), the compare in cycle 4, the mask FIFO F (three entries) and the
+emitter, which loads the group register Gr. It owns the lane's value store
+(two-port), boundary map (single-port) and ``fresh_out`` bits.
+
+Cycle 3 (P valid)
+  The value store is read at P.slot, and the map is read at P.slot. At the end
+  of the cycle R takes P's slot and new value. The macros hold the read words
+  in cycle 4.
+
+Cycle 4 (compare)
+  The old value is the forwarded word when the forward register is valid for
+  R.slot, else the value store's read data. The map entry is decoded into
+  base, width, port, valid and reserved fields.
+
+  * An invalid entry or a nonzero reserved field drops the event. DROP_MAP
+    counts it, the value store is not written, and fresh_out is unchanged.
+  * Otherwise wmask covers bits [width-1:0]. The mask is wmask when the slot's
+    fresh_out bit is set, else ``(old ^ new) & wmask``. The new value is
+    written to the value store at R.slot in this cycle, the forward register
+    takes {slot, new value} for the next cycle, and fresh_out clears. A
+    nonzero mask is pushed into F with the new value, gate net base and port
+    at the end of the cycle. A word with no changed bit takes no entry and no
+    output cycle.
+
+  The forward register is valid only in the cycle after a write, because a
+  read in the cycle of a write to the same row returns the old word.
+
+Cycle 5 (emitter)
+  When Gr is empty or the crossbar grants it in this cycle, the emitter takes
+  the four lowest set bits of F's head mask into Gr as four slots, lowest bit
+  in slot 0. Each slot holds the bit index, the new value at that index and a
+  valid bit. Unused slots hold zeros. Gr also holds the gate net base and the
+  port. The taken bits are cleared from the mask, and F pops when the mask
+  becomes zero. An entry pushed at the end of cycle 4 into an empty F is the
+  head in cycle 5.
+
+Lane ready
+  A lane is ready in cycle t when P, R and F together hold at most two words at
+  the start of the cycle. So at most three words lie between the pop and the
+  emitter, and F never overflows.
+
+Map port
+  The map is read in cycle t exactly when P is valid in t. A register access
+  to the map of a lane (read or write) takes the first cycle in which P is not
+  valid in that lane. A map read returns its data in the next cycle. An event
+  whose map read comes before the register write uses the old entry, and every
+  later event uses the new one.
+
+Each lane's group travels east as the gate net base, four 6-bit indices, four
+values, four valid bits, the port and a group valid (60 wires). The gate net
+additions happen in the crossbar after the port's multiplexer.
+
+
+Crossbar
+========
+
+``mlb_crossbar`` takes each lane's group to its destination port. Each port p
+keeps outstanding[p] (events sent and not yet credited), a round-robin pointer,
+its output register and credit_q[p], which registers gate_out{p}_credit every
+cycle.
+
+* Free credit is ``limit[p] - outstanding[p]`` from the registers, or zero when
+  a lowered limit makes it negative. The limit is the CREDIT_LIMIT field, 16 to
+  63.
+* Grant (cycle 6). Among the lanes whose group is valid, names port p and has
+  at most free[p] valid slots, the port grants one, in round-robin order
+  starting after the lane it granted last.
+* At the end of the grant cycle the output register takes the group. Slot j
+  of the group goes to slot j of the port as {value, gate net base + index}
+  with its valid bit. With no grant the valid bits clear. The counter updates
+  as ``outstanding + granted count - credit_q``, and the pointer takes the
+  granted lane.
+* Credits arriving on gate_out{p}_credit in cycle t are registered at the end of
+  t and subtracted at the end of t+1. A credit arriving in a grant cycle does
+  not help that grant.
+* Outstanding counts from zero after a core reset. A new limit takes effect in
+  the cycle after the register write and leaves outstanding as it is.
+
+Stall and stepping B state
+--------------------------
+
+blocked_q is one flop. At the end of cycle t it is set when some lane's group
+is valid, not granted, and holds more valid slots than its port's free credit
+in t. The queue pops nothing in the cycle after. Contention without lack of
+credit is not a block. The crossbar also keeps each lane's current port and
+each port's free credit for the next cycle in registers, placed beside the
+queue's control for stepping B.
+
+
+Return path
+===========
+
+Inbound buffers
+---------------
+
+``mlb_return`` holds four entries for each gate-side inbound port.
+
+* An event on gate_in{p}_valid and gate_in{p}_event is written into the buffer at
+  the end of the cycle in which it arrives. While the bridge is not active the
+  input is ignored. If the buffer is full the event is dropped and counted in
+  DROP_RETURN. That happens only when the gate array exceeds its credits.
+* A head whose lane is at or above LANES, or whose tag bits [23:19] are not
+  zero, leaves the buffer in its cycle and is counted in DROP_RETURN.
+* Steering (cycle t): each lane picks, in round-robin order over the ports
+  starting after the port it took last, one port whose head targets the lane,
+  when the lane's reassembler is ready. The head leaves at the end of t and
+  enters the lane's input stage.
+* gate_in{p}_credit is a register, high in cycle t+1 for a head that left in
+  cycle t, dropped heads included. One credit a cycle is enough, since at most
+  one head leaves a port in a cycle.
+
+Inbound credits start at zero in the gate array after a core reset. In the
+first four cycles in which the bridge is active, every gate_in{p}_credit is high,
+which hands each port its four credits.
+
+Reassembler
+-----------
+
+``mlb_reassembler`` (one a lane) has the input stage I, the merge stage M and
+the run register, and owns the lane's shadow (two-port) and ``fresh_ret``
+bits.
+
+* In I's cycle the shadow is read at I.slot, and M takes I at the end.
+* In M's cycle the start word is the run word when the open run is for M.slot
+  (it ends in this cycle because the delta bits changed), else the last
+  written word when the last written slot equals M.slot, else the shadow's
+  read data. The last written slot and word are a register set by every shadow
+  write and cleared only by reset, because a read in the cycle of a write to
+  the same row returns the old word (slot A, then B, then A again).
+* If a run is open for M's slot and M's two delta bits, the bit is merged into
+  the run word. Otherwise any open run ends, and a new run opens with the
+  start word (as its original) and the start word with the bit set (as its
+  word).
+* In a cycle with no event in M, an open run ends.
+* The merge of back-to-back events on one slot stays one cycle, with no flop
+  inside the loop.
+
+When a run ends in cycle t, the shadow is written with the run word in t, and
+the last written register takes {slot, word}. A word event is pushed into the
+lane's egress FIFO at the end of t when the run word differs from its original
+or the slot's fresh_ret bit is set, and fresh_ret clears. The event carries
+net {RETURN_BASE, slot, lane}, the run word, and the rebuilt evaluated delta
+plus one, with the granted delta as the register holds it in t (kept after its
+done).
+
+A reassembler is ready in cycle t when its egress FIFO count plus the valid I,
+M and run registers is at most three.
+
+Egress
+------
+
+``mlb_egress`` has a four-entry FIFO for each lane. word_out0 takes the even
+lanes and word_out1 the odd lanes, so two word events of one net never pass
+each other. Each port's output register loads, when it is empty or its word is
+accepted in this cycle, the head of the next lane in round-robin order after
+the lane it took last, and that head pops at the end of the cycle. Valid never
+falls without a handshake.
+
+
+Register port
+=============
+
+``mlb_regs`` takes four-phase requests on reg_clk and carries them to core_clk.
+Only the front end and its synchronizers run on reg_clk. Every register of the
+map lives on core_clk.
+
+Front end (reg_clk)
+  States IDLE, WAIT, ACKED and DROP. The held address, write data and write
+  bit, and reg_rdata, are never reset.
+
+  * IDLE: on reg_req with the synchronized busy low, capture the request into
+    the held registers, raise the request to the core side, go to WAIT.
+  * WAIT: on the synchronized acknowledge, copy the core's read data into
+    reg_rdata, raise reg_ack, go to ACKED.
+  * ACKED: on reg_req low, drop the request, go to DROP.
+  * DROP: on the synchronized acknowledge low, drop reg_ack, go to IDLE.
+
+  The acknowledge synchronizer resets to 0 and the busy synchronizer resets to
+  1. A register reset returns the front end to IDLE with the request and
+  reg_ack low.
+
+Core side (core_clk)
+  States IDLE, BUSY and ACK. busy is a register, high whenever the state is
+  not IDLE, and it falls no earlier than the acknowledge.
+
+  * IDLE: when the synchronized request is high and the bridge is active, copy
+    the held fields, go to BUSY.
+  * BUSY: a plain register is written at the end of this cycle, or read into
+    the read hold register, and the state goes to ACK with the acknowledge
+    high. A map access waits for its lane's map port (see Expander). A map
+    read fills the read hold register in the cycle after its port cycle.
+  * ACK: when the synchronized request is low, drop the acknowledge, go to
+    IDLE.
+
+  A core reset returns the core side to IDLE with acknowledge and busy low and
+  abandons the access in flight. The front end still holds the request, so the
+  core side takes it again once the bridge is active.
+
+Crossing
+  Each level crosses through one ``mlb_sync`` (two flops). The address, data
+  and read data cross as held words, sampled at least two cycles after the
+  level that announces them, with a maximum delay of one core period (0.9 ns)
+  and no hold check. The busy level, reset to 1 in the register domain, keeps
+  the front end from starting a request until the core side has finished any
+  access that a register reset caught.
+
+Map writes
+  A map entry takes two writes. A MAP_LOW write stages 32 bits in the single
+  staging word and sets the staged flag. A MAP_HIGH write commits {write data,
+  staged word} to the entry that it addresses when the flag is set, and is
+  ignored otherwise. A core reset clears the flag, and a commit leaves it set.
+
+
+Resets and the sweep
+====================
+
+Each reset pin is sampled by an ``mlb_sync`` in its own domain, with the pin on
+the first flop's input and no reset on the synchronizer. The logic is in reset
+while the synchronizer's output is low, and every register that needs a reset
+takes it synchronously. The internal reset therefore follows the pin by two
+clock edges at each change, and the clocks must run while a reset is applied.
+
+core_rst_n is the quadrant's link reset. The gate array's side of the
+gate-side ports and the sequencer's state for this bridge are reset with it.
+After it, the gate array holds no inbound credit and has no outbound event
+outstanding, and the sequencer grants its open delta again.
+
+Sweep
+  In the first cycle without core reset the sweep counter is 0. It counts to
+  127, and in each of these 128 cycles every lane writes zero to its value
+  store, shadow and map at the counter's address. The active flag rises in the
+  cycle after the last sweep write. So every held value and shadow word starts
+  at zero and every map entry at not valid.
+
+While the bridge is not active
+  word_in ready, seq_grant_ready, seq_done_valid, seq_idle and every
+  gate_out{p}_valid are low, gate_in{p}_credit is low (apart from the four initial
+  credits, which come after), gate_in and gate_out credit inputs are ignored,
+  and the core side of the register port takes no request. The word ports take
+  nothing until the sweep has ended and a grant has set the window base.
+
+First-use bits
+  Each lane has fresh_out and fresh_ret, one bit a slot, all set by a core
+  reset. The first outbound word on a slot sends every bit within its width.
+  The first return run on a slot always emits a word event. Each bit clears at
+  that first use. Without them, a gate net left at 1 before the reset could
+  never be driven to 0, because the swept value already reads 0.
+
+Register reset
+  reg_rst_n resets only the front end's state, request, acknowledge and
+  synchronizers. While it is applied the register port takes no request. The
+  core side is not reset: it finishes any access in flight, sees the request
+  low, drops its acknowledge and returns to IDLE. No register value changes.
+
+What each reset alone does at the ports is tabled in *Canvasback-MLB ports and
+registers*, section Resets.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - func
+     - shift
+     - Drives
+   * - core_clk
+     - 0.9 ns
+     - 10 ns
+     - every register but the register port's front end, and the macros
+   * - reg_clk
+     - 8 ns
+     - 10 ns
+     - the register front end and its synchronizers
+
+The clocks are asynchronous. Setup uncertainty is 25 ps and hold uncertainty 8
+ps on every clock, with 5% OCV on cells and nets and 10% on the macros, whose
+views are typical only. Setup is checked at SS and hold at SS and FF. Port
+delays count from the mean clock arrival at the port registers, so the tree is
+balanced across the east column's port flops and across the west port flops.
+
+Each tree enters at the north edge. core_clk feeds one gate a lane and the free
+loads (queue, crossbar, return steering, egress, register core side, the
+first-use bits and every macro). The only timing exceptions are the crossing
+bound above and the reset pins, which feed only their synchronizers and are
+held to one core period with no hold check.
+
+Clock gating
+------------
+
+Each lane has one ``mlb_clock_gate`` for its expander and reassembler
+registers. The first-use bits, the macros and the sweep stay on the free clock.
+The enable comes from registers only, never from the select loop or the
+steering decision. It is high during core reset and while the bridge is not
+active, and whenever one of the following holds at the start of the cycle: any
+FIFO or region of the lane holds an entry or has a refill in flight, any of P,
+R, F, Gr or the forward register is valid, an inbound buffer holds an event for
+the lane, or any of I, M, the run or a due write-back is valid. Every register
+behind the gate changes only in enabled cycles. scan_en drives the gate's test
+enable, so the gate is open throughout shift.
+
+
+Scan
+====
+
+Scan is full, with 16 chains of muxed-D flops (SDFH, whose QN output inverts
+along the chain). The RTL leaves scan_in unread and ties scan_out to zero, and
+the flow stitches the chains by placement after swapping in the scan flops.
+The platform's default don't-use list bars the SDF and ICG cells, so the flow
+takes them off it. A chain never mixes clock domains without a lockup latch,
+which applies to the front end's flops on reg_clk. scan_en also enables every
+clock gate. The shift mode holds scan_en at 1 with both clocks at 10 ns and 4
+ns of input and output delay on every port. With about 16,000 flops each chain
+holds about 1,000.
+
+
+Sizes and margins
+=================
+
+All figures in this section are estimates. Those that rest on the macros'
+typical-only views carry their 10% derate. The first placement replaces the
+cell area, and the measured figures go into the run records.
+
+Core area
+---------
+
+The flops alone (about 16,000 SDFH at 0.36 um2) take 5,800 um2, and we
+estimate 12,000 um2 of cells. The macros take
+
+* 17 two-port macros at 8.36 x 33.6 um: 4,775 um2,
+* 8 single-port macros at 16.72 x 21.6 um: 2,889 um2,
+
+which is 7,660 um2. At 62% utilization the core is (12,000 + 7,660) / 0.62 =
+31,700 um2. With the height 1.4 times the width, the width is
+sqrt(31,700 / 1.4) = 150.5 um, so the core is about **151 x 211 um**. The
+first placement, with its hold buffers, replaces the cell estimate, and the
+outline is fixed at RTL freeze.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer and use
+   * - West
+     - 2 x word_in (1 + 1 + 24 + 64 + 16) and 2 x word_out (the same)
+     - 424
+     - M4 at 0.048 um. Four groups of 14 um at mid-height hold 1,167 tracks,
+       one pin in 2.75 tracks.
+   * - East
+     - 8 x (gate_out 4 + 100 + 3, gate_in 1 + 25 + 1)
+     - 1,072
+     - M4. Each port's eighth of the edge is 26.4 um, 550 tracks for 134
+       pins, one pin in 4.1 tracks.
+   * - North
+     - reg 83, seq 38, clocks and resets 4, scan 33
+     - 158
+     - M5 at 0.048 um. 3,146 tracks on 151 um, 5% in use.
+
+The north count includes the new seq_sent input. The register port counts
+reg_req, reg_write, reg_addr (16), reg_wdata (32), reg_ack and reg_rdata (32).
+The sequencer counts seq_grant_valid, seq_grant_delta (16), seq_grant_ready,
+seq_done_valid, seq_done_delta (16), seq_done_ready, seq_sent and seq_idle.
+That is 1,654 pins. M6 and M7 stay free for routing over the block.
+
+Latency
+-------
+
+Registers close cycles 0 to 6 of the outbound table in Data flow, so the first
+bit event's valid shows at the gate-side port in cycle 7. The requirement is at
+most 8, which leaves one spare cycle. If the east crossing ever needs a second
+cycle, the lane decode and bucket write move into the word port register's
+cycle rather than adding a stage.
+
+Timing budget at SS
+-------------------
+
+The budgets take a flop's clock-to-output as about 60 ps and its setup as
+about 30 ps (SDFH, LVT, SS), and subtract the 25 ps setup uncertainty. The
+macros' read data comes about 240 ps after the clock (218 ps typical plus the
+10% derate), their setup and hold are about 55 ps, and each macro input carries
+about five hold buffers (about 12 ps each at FF, about 20 ps each at SS).
+The 5% OCV comes out of what is left, about 40 ps on a full-cycle path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Path
+     - Budget
+     - Left for logic and wire
+   * - word and seq inputs into the head and grant registers
+     - 900 - 405 - 25 - 30
+     - 440 ps
+   * - word and seq outputs from their registers
+     - 900 - 405 - 25 - 60
+     - 410 ps
+   * - gate-side inputs into the buffer, credit and port flops
+     - 900 - 585 - 25
+     - 290 ps, for the pin wire and setup only
+   * - gate-side outputs from the port registers
+     - 900 - 585 - 25
+     - 290 ps, for clock-to-output and the pin wire only
+   * - cycle 1: head to bucket write and ready
+     - 900 - 25 - 60 - 30
+     - 785 ps
+   * - cycle 2: the select loop and the pop into P
+     - 900 - 25 - 60 - 30
+     - 785 ps
+   * - cycle 3: P to the macro address
+     - 900 - 25 - 60 - 55 - 100 (hold buffers)
+     - 660 ps
+   * - cycle 4: read data to the mask FIFO and the value store write
+     - 900 - 25 - 240 - 30
+     - 605 ps
+   * - cycle 5: mask to the group register
+     - 900 - 25 - 60 - 30
+     - 785 ps
+   * - cycle 6: group to the port register, with the 24-bit add
+     - 900 - 25 - 60 - 30
+     - 785 ps
+   * - reassembler merge, from shadow read data to the run register
+     - 900 - 25 - 240 - 30
+     - 605 ps
+   * - register crossing (held words)
+     - set_max_delay 0.9 ns
+     - 900 ps
+
+The gate-side budgets are why every gate-side input goes straight into a flop
+and every gate-side output comes straight from one, with those flops against
+the pins. The two one-cycle loops are the known critical paths. To keep them
+short the RTL holds the loop's far inputs (lane ready, blocked_q, each lane's
+port and each port's free credit) in flops placed in the control cluster,
+computed a cycle ahead from next-state values, so that the port traces stay
+cycle-identical to the reference model. The queue's counts and select logic sit
+in the cluster, and only the pop and the selected bucket travel to the bands,
+where the P register takes the FIFO head. The reassembler's merge cells sit
+between the shadow pair of their band. runs/ records each loop's slack and
+placement before and after this restructuring.
+
+Crossbar column
+---------------
+
+At mid-height (between lanes 3 and 4, and between ports 3 and 4) these wires
+cross the east column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Bus
+     - Wires
+   * - 8 lane groups (each lane's group must reach all eight port multiplexers)
+     - 8 x 60 = 480
+   * - 8 inbound heads to every lane's steering (valid, lane, slot, index,
+       value, delta bits)
+     - 8 x 21 = 168
+   * - 8 steering picks back to the ports (valid and port)
+     - 8 x 4 = 32
+   * - grants back to the lanes
+     - 8
+   * - credit limits from the north strip to ports 0 to 3
+     - 4 x 6 = 24
+
+That is about 710, and we plan for 800 to cover scan, reset and enable nets.
+M5 at 0.048 um and M7 at 0.064 um give 20.8 + 15.6 = 36.5 vertical tracks per
+um, so 800 wires need 800 / 36.5 = 22 um at full use. The column's own cells
+(15% of the cell area, 1,800 um2) take 1,800 / 0.62 / 211 = 14 um, and we keep
+21 um of routing width beyond them. Over the resulting 35 um the two layers
+hold about 1,280 tracks, of which the power straps take about a sixth. The 800
+wires then fill about three quarters of what is left, and the rest serves the
+column's own cells.
+
+Throughput
+----------
+
+The sustained workload offers a word on both ports every cycle, sends the words
+to the lanes in turn with each lane's words on their own gate-side port, and
+returns credits at once.
+
+* Both word ports accept a word every cycle, because each head is taken in its
+  first cycle while its lane's FIFO has room, and ready stays high while the
+  skid register is empty. That is 2 words a cycle.
+* With 8 lanes each lane receives a word every 4 cycles. A word that changes
+  16 bits (2 x LANES on average) takes 4 emitter cycles of 4 bits, so the
+  emitter is busy every cycle and sends 4 bit events a cycle. The mask FIFO and
+  the lane-ready rule keep the next word's mask ready, so no cycle is lost
+  between words.
+* The rate is exact only when each lane's changed-bit count averages 16 over a
+  short repeating pattern. A random count with that mean is a random walk at
+  full load and will in time fill the lane's six queue entries and stall a
+  port. A word that changes 4k bits takes exactly k cycles, so the counts are
+  multiples of four.
+* The gate side carries 8 ports x 4 = 32 events a cycle, which is 4 x LANES at
+  8 lanes. That is why LANES stays at most 8, and why 7 lanes would need words
+  of fewer changed bits.
+* Each port grants its own lane every cycle. A group granted in cycle t is
+  counted from t+1 until the credit returned in t+1 is subtracted at the end of
+  t+2, so 8 of the 16 credits are outstanding and 8 are free. The minimum limit
+  of 16 still sustains full rate if the gate array returns credits up to one
+  cycle later.
+* Every slot that the workload uses is written once before its measured
+  window, so no first-use word (which sends its full width) falls inside it.
+
+
+Floorplan
+=========
+
+The core is about 151 x 211 um (see Core area). The lanes lie in four
+horizontal bands of two lanes each, lanes 0 and 1 at the south, under a
+register strip along the north edge.
+
+* Band. From west to east: the queue's bucket storage for the band's two
+  lanes, the two boundary maps stacked, a 4 um channel for the map pins, lane
+  a's value store facing east, the two expanders, lane b's value store facing
+  west, lane a's shadow facing east, the two reassemblers with their egress
+  FIFOs, lane b's shadow facing west, then the crossbar column. Lanes a and b
+  of band k are lanes 2k and 2k+1.
+* Mirrored pairs. Each pair of value stores and each pair of shadows is
+  mirrored around the logic that reads them, so both macros of a pair face
+  their logic and neither faces the back of the other. The macros' pins are on
+  M4 along one long side, so a macro facing east is mirrored about its
+  vertical axis.
+* Control cluster. The queue's control (counts, select, refill, done, idle and
+  the flops that feed the select loop) sits in one cluster at mid-height on the
+  west side, with the overflow macro beside it and the ingress and word port
+  registers west of it, against the word pins.
+* Crossbar column. The crossbar, the credit counters and the return steering
+  form a column along the east edge, with the port flops against the pins. The
+  column keeps 21 um of routing width beyond its cells (see Crossbar column).
+* Register strip. The register block lies under its pins along the north edge.
+  Its height follows from its cell area at 62% (about 5 to 8 um).
+* Pins by edge. Word ports take the middle of the west edge, from south to
+  north word_out0, word_in0, word_in1, word_out1, with the input ports nearest
+  the queue. Gate-side port k takes the k-th eighth of the east edge from the
+  south. The register port, the sequencer handshake, clocks, resets and scan
+  take the north edge.
+* Halos. The stock 10 um halo does not fit a band. Each macro keeps 1.5 um on
+  its pin side, which clears the M4 pin stubs, 0.5 um on its back and 0.54 um
+  (two rows) at its ends. The hold buffers, about five on each input pin,
+  stand just beyond the pin-side halo.
+
+Band check. The band height is (211 - 8) / 4 = 50.75 um, which holds one 33.6
+um macro with its halos or two stacked maps (2 x 21.6 + halos = 44.4 um). The
+fixed widths across a band are the maps (16.7 um), four two-port macros (33.4
+um), five halo pairs (10 um), the map channel (4 um) and the column's routing
+width (21 um), 85 um in all. The remaining 66 um is shared by area among the
+queue storage, the expanders, the reassemblers and the column's cells, which
+also fill the 15 um of band height beside each 33.6 um macro.
+
+Power
+-----
+
+Rails run on M1 and M2, straps on M5 and M6 over the cells and over the macros
+(whose supply pins are on M4), straps on M7, and a mesh on M8 and M9. Signals
+use M1 to M7. The static drop is at most 3% a rail (19 mV at 0.63 V), with 3 mW
+a macro (75 mW for the 25 macros). We assume the chip's grid lands on the
+block's M9 straps every 10.8 um along each strap, and sign-off places its feed
+points there.
+
+
+Stepping B
+==========
+
+The ECO changes the select loop. Instead of stalling the whole queue after a
+block, it skips any lane whose current port's free credit is below a
+threshold, a new 4-bit field in CONTROL bits [11:8]. In the base revision the
+field is reserved and reads zero. The base revision keeps each lane's current
+port and each port's free credit in registers next to the queue's control, and
+leaves room near the control cluster for the new cells. Since a credit limit is
+at least 16, every threshold lies below it. The ECO adds or moves at most 400
+cells, keeps the clock tree, macros and placement otherwise, and puts its new
+flops on existing clock leaves and scan chains.
+
+
+Verification
+============
+
+A cycle-accurate reference model in SystemVerilog, written from this
+specification, predicts every port of the block in every cycle. The
+self-checking testbench drives the RTL and the model with the same inputs and
+compares every output cycle by cycle. The bench's gate array keeps to its
+credits, and its sequencer grants the next delta only after the done handshake
+and seq_idle, lowers seq_sent in each grant cycle and raises it when its
+engines have sent that delta.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it shows
+   * - workload
+     - Sustained traffic as described under Throughput. It prints
+       ``FIGURE bit_events_per_lane_cycle`` and ``FIGURE word_accepts_per_cycle``
+       over a steady window, which must reach 4.0 and 2.0, and gives the
+       activity for power.
+   * - latency
+     - One event at a time without contention. It prints
+       ``FIGURE first_bit_latency_cycles``, which must be at most 8 (7
+       expected).
+   * - starvation
+     - Random traffic while the gate array withholds credits. No event is
+       lost or reordered, the whole-queue stall follows a block, and traffic
+       resumes when credits return.
+   * - same_net
+     - One net on both ports in one cycle (port 0 first), a waiting event
+       against a newer event on the other port, an older event in a skid
+       register, and both heads waiting for several cycles.
+   * - window
+     - Events across the four-delta window, an event beyond the window waiting
+       without blocking the other port, late events and their count, a head
+       stamped at the base while done is pending, and the base moving with the
+       done handshake.
+   * - overflow
+     - Spill and refill in one lane and bucket, both ports spilling in one
+       cycle, refill round robin among lanes, and arrival order through the
+       region.
+   * - registers
+     - Every register's reset value and access, map load and readback through
+       the map port while events flow, a MAP_HIGH write without a staged low
+       half, limit writes below 16, and unused addresses.
+   * - one_port
+     - All lanes onto one gate-side port, with round-robin grants and the
+       credit limit.
+   * - returns
+     - Returns on one word back to back, A, B, A, and A, idle, A, runs that
+       change nothing, a change of delta bits within a slot, and dropped tags.
+   * - core_reset
+     - A core reset alone in mid-traffic, the sweep, the four initial inbound
+       credits, first-use words in both directions, a register request held
+       across the reset, and a word and a grant in the first cycle after the
+       reset ends.
+   * - reg_reset
+     - A register reset alone in mid-traffic with a request in flight, the
+       busy rule, and a request in the first cycle after the reset ends.
+   * - sequencer
+     - Grant, done, seq_sent and seq_idle handshakes: events of the next delta
+       leaving seq_idle high, done waiting for seq_sent after the first grant
+       and when the engines pause, and a grant offered while done is pending.
+
+Protocol models
+---------------
+
+The delta ordering, credit and overflow rules are model-checked in Murphi by
+two models in model/protocol/, run by ``make model`` outside CI. One models the
+messages between the engines, the bridge, the sequencer and the gate array, in
+which a message that a state does not expect is an error. The other models the
+queue's pipeline cycle by cycle, with its heads, skid registers, FIFOs,
+regions, refill and the done logic, and only the stalls and bypasses stated
+here. Both check data (each event is held exactly once and none is lost), order
+(two events of one net leave in the order they were accepted) and deadlock (the
+granted delta is always reported done) at the smallest size at which requests
+collide.
+
+The queue model runs two lanes, four buckets and regions of two rows, and
+leaves each lane's readiness and the crossbar stall as free choices of a pop in
+every cycle. It settled four rules that are stated above: the acceptance
+order between the ports with its count, that only an event with a target in
+the same lane and bucket holds back the other port, that a head at or before
+the base waits while done is pending, and that a refill needs room in its
+FIFO. It carries the earlier forms of these rules as switches, and each trace
+that it finds against one of them becomes a case in the same_net, window or
+overflow run.
+
+Besides the testbench, short project scripts simulate a scan shift through
+every chain and run a four-state simulation in which no control output is
+unknown after reset.
