@@ -125,6 +125,14 @@ module mlb_model #(
   } queue_entry_t;
 
   typedef struct packed {
+    logic       drop;
+    logic       target;
+    logic       late;
+    logic [2:0] lane;
+    logic [1:0] bucket;
+  } head_check_t;
+
+  typedef struct packed {
     logic [63:0] mask;
     logic [63:0] value;
     logic [23:0] base;
@@ -169,6 +177,17 @@ module mlb_model #(
     return !distance[15];
   endfunction
 
+  // Acceptance stamps are compared as a wrapping difference.
+  function automatic logic older(input logic [31:0] stamp, input logic [31:0] reference);
+    logic [31:0] difference;
+    difference = stamp - reference;
+    return difference[31];
+  endfunction
+
+  function automatic logic same_target(input head_check_t first, input head_check_t second);
+    return first.target && second.target && first.lane == second.lane && first.bucket == second.bucket;
+  endfunction
+
   function automatic logic [15:0] add_saturating(input logic [15:0] count, input int increment);
     int sum;
     sum = int'(count) + increment;
@@ -193,7 +212,9 @@ module mlb_model #(
   // ingress
   word_event_t       head [2];
   word_event_t       skid [2];
-  logic              head_old [2];   // head was offered and not taken last cycle
+  logic [31:0]       head_order [2];  // acceptance stamp, port 0 lower on a tie
+  logic [31:0]       skid_order [2];
+  logic [31:0]       accept_count;
   logic              in_ready [2];
 
   // sequencer
@@ -292,6 +313,12 @@ module mlb_model #(
   logic [15:0]       late_word;
   logic [15:0]       drop_map;
   logic [15:0]       drop_return;
+  logic [1:0]        drop_word_pulse;
+  logic [1:0]        late_word_pulse;
+  logic [1:0]        drop_word_add;
+  logic [1:0]        late_word_add;
+  logic [3:0]        drop_map_add;
+  logic [4:0]        drop_return_add;
   logic              map_staged;
   logic [31:0]       map_stage_low;
 
@@ -346,7 +373,6 @@ module mlb_model #(
   logic              select_valid;
   logic [1:0]        select_bucket;
   logic [1:0]        bucket;
-  logic [15:0]       offset;
   logic              lane_ready;
   logic              pop [LANES];
 
@@ -356,13 +382,14 @@ module mlb_model #(
 
   int                first_port;
   int                port;
-  word_event_t       offered;
+  int                other;
   int                lane;
-  logic              late;
+  head_check_t       head_check [2];
+  head_check_t       skid_check [2];
+  head_check_t       offered_check;
+  logic              held_back;
   logic              taken [2];
-  logic              target_valid [2];
-  int                target_lane [2];
-  logic [1:0]        target_bucket [2];
+  logic              stored [2];
   logic              region_busy;
   int                write_count [LANES][BUCKETS];
   queue_entry_t      write_entry [LANES][BUCKETS][FIFO_DEPTH];
@@ -376,9 +403,12 @@ module mlb_model #(
   int                region_change;
 
   word_event_t       input_event;
-  logic              accept;
+  logic              accepts [2];
+  logic [31:0]       input_order;
   word_event_t       head_next;
   word_event_t       skid_next;
+  logic [31:0]       head_order_next;
+  logic [31:0]       skid_order_next;
 
   logic              head_bad [PORTS];
   logic [3:0]        head_lane [PORTS];
@@ -411,6 +441,37 @@ module mlb_model #(
   logic [6:0]        map_slot;
   logic              map_area;
   logic [31:0]       read_value;
+
+  // HEAD CHECKS
+
+  function automatic head_check_t check_event(input word_event_t held);
+    head_check_t result;
+    logic [15:0] offset;
+    result = '0;
+    if (held.valid) begin
+      if (int'(held.net[3:0]) >= LANES || held.net[23:11] != net_base || !lane_enable[held.net[2:0]]) begin
+        result.drop = 1'b1;
+      end else begin
+        offset = held.delta - base;
+        result.late = offset[15];
+        result.lane = held.net[2:0];
+        result.bucket = result.late ? base[1:0] : held.delta[1:0];
+        result.target = result.late || offset < 16'd4;
+
+        // With done pending, the base bucket is about to take the stamp base+4, so an event for the base
+        // or before it waits and goes in as late after the done handshake.
+        if (done_valid && (result.late || offset == 16'd0)) result.target = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  // A late event belongs to the base, and anything held before the first grant counts.
+  function automatic logic due_for_idle(input word_event_t held);
+    logic [15:0] offset;
+    offset = held.delta - base;
+    return held.valid && (!have_base || at_or_before(offset[15] ? base : held.delta, granted));
+  endfunction
 
   // PORT ARRAYS
 
@@ -462,8 +523,9 @@ module mlb_model #(
 
   // OUTPUTS
 
-  assign word_in0_ready = in_ready[0];
-  assign word_in1_ready = in_ready[1];
+  // No handshake may complete into logic that is being reset, the first reset cycle included.
+  assign word_in0_ready = in_ready[0] && !core_reset;
+  assign word_in1_ready = in_ready[1] && !core_reset;
 
   assign word_out0_valid = word_out[0].valid;
   assign word_out0_net = word_out[0].net;
@@ -503,7 +565,7 @@ module mlb_model #(
   assign reg_ack = reg_ack_q;
   assign reg_rdata = reg_rdata_q;
 
-  assign seq_grant_ready = grant_ready_q;
+  assign seq_grant_ready = grant_ready_q && !core_reset;
   assign seq_done_valid = done_valid;
   assign seq_done_delta = granted;
   assign seq_idle = idle_q;
@@ -554,11 +616,13 @@ module mlb_model #(
     for (int index = 0; index < 2; index++) begin
       head[index] = '0;
       skid[index] = '0;
-      head_old[index] = 1'b0;
+      head_order[index] = '0;
+      skid_order[index] = '0;
       in_ready[index] = 1'b0;
       word_out[index] = '0;
       egress_last[index] = LANES - 1;
     end
+    accept_count = '0;
     grant_open = 1'b0;
     granted = '0;
     base = '0;
@@ -634,6 +698,12 @@ module mlb_model #(
     late_word = '0;
     drop_map = '0;
     drop_return = '0;
+    drop_word_pulse = '0;
+    late_word_pulse = '0;
+    drop_word_add = '0;
+    late_word_add = '0;
+    drop_map_add = '0;
+    drop_return_add = '0;
     map_staged = 1'b0;
   endtask
 
@@ -662,11 +732,13 @@ module mlb_model #(
       for (int index = 0; index < 2; index++) begin
         head[index] <= '0;
         skid[index] <= '0;
-        head_old[index] <= 1'b0;
+        head_order[index] <= '0;
+        skid_order[index] <= '0;
         in_ready[index] <= 1'b0;
         word_out[index] <= '0;
         egress_last[index] <= LANES - 1;
       end
+      accept_count <= '0;
       grant_open <= 1'b0;
       granted <= '0;
       base <= '0;
@@ -724,6 +796,12 @@ module mlb_model #(
       late_word <= '0;
       drop_map <= '0;
       drop_return <= '0;
+      drop_word_pulse <= '0;
+      late_word_pulse <= '0;
+      drop_word_add <= '0;
+      late_word_add <= '0;
+      drop_map_add <= '0;
+      drop_return_add <= '0;
       map_staged <= 1'b0;
 
     end else begin
@@ -793,10 +871,10 @@ module mlb_model #(
           lane_granted[pick] = 1'b1;
           crossbar_last[port_index] <= pick;
           group_count = $countones(chosen_group.slot_valid);
+          // Unused slots hold index 0 and value 0, so they carry the bare gate net base.
           for (int slot_index = 0; slot_index < 4; slot_index++)
-            if (chosen_group.slot_valid[slot_index])
-              event_bits[25*slot_index +: 25] = {chosen_group.value[slot_index],
-                                                 chosen_group.base + 24'(chosen_group.index[slot_index])};
+            event_bits[25*slot_index +: 25] = {chosen_group.value[slot_index],
+                                               chosen_group.base + 24'(chosen_group.index[slot_index])};
           out_valid[port_index] <= chosen_group.slot_valid;
         end else begin
           out_valid[port_index] <= '0;
@@ -869,7 +947,13 @@ module mlb_model #(
       refill_valid <= refill_issue;
 
       // QUEUE STORE
-      first_port = (head_old[1] && !head_old[0]) ? 1 : 0;
+      for (int port_index = 0; port_index < 2; port_index++) begin
+        head_check[port_index] = check_event(head[port_index]);
+        skid_check[port_index] = check_event(skid[port_index]);
+        taken[port_index] = 1'b0;
+        stored[port_index] = 1'b0;
+      end
+      first_port = (head[0].valid && head[1].valid && older(head_order[1], head_order[0])) ? 1 : 0;
       for (int lane_index = 0; lane_index < LANES; lane_index++)
         for (int bucket_index = 0; bucket_index < BUCKETS; bucket_index++)
           write_count[lane_index][bucket_index] = 0;
@@ -880,47 +964,41 @@ module mlb_model #(
       late_word_increment = 0;
       for (int order = 0; order < 2; order++) begin
         port = (order == 0) ? first_port : 1 - first_port;
-        offered = head[port];
-        taken[port] = 1'b0;
-        target_valid[port] = 1'b0;
-        target_lane[port] = 0;
-        target_bucket[port] = '0;
-        if (offered.valid) begin
-          lane = int'(offered.net[3:0]);
-          if (lane >= LANES || offered.net[23:11] != net_base || !lane_enable[lane[2:0]]) begin
-            taken[port] = 1'b1;
-            drop_word_increment++;
-          end else begin
-            offset = offered.delta - base;
-            late = offset[15];
-            bucket = late ? base[1:0] : offered.delta[1:0];
-            if (late || offset < 16'd4) begin
-              target_valid[port] = 1'b1;
-              target_lane[port] = lane;
-              target_bucket[port] = bucket;
-            end
-            if (target_valid[port]
-                && !(order == 1 && target_valid[first_port] && !taken[first_port]
-                     && target_lane[first_port] == lane && target_bucket[first_port] == bucket)) begin
-              region_busy = region_count[lane][bucket] != 0
-                            || (refill_valid && int'(refill_lane) == lane && refill_bucket == bucket);
-              if (!region_busy && int'(fifo_count[lane][bucket]) + write_count[lane][bucket] < FIFO_DEPTH) begin
-                write_entry[lane][bucket][write_count[lane][bucket]] = {offered.net[10:4], offered.value};
-                write_count[lane][bucket]++;
-                taken[port] = 1'b1;
-              end else if (region_count[lane][bucket] < 3'(REGION_ROWS) && !spill_used) begin
-                row = {3'(lane), bucket, region_write[lane][bucket]};
-                overflow_mem[row] <= offered.value;
-                side_slot[row] <= offered.net[10:4];
-                region_write[lane][bucket] <= region_write[lane][bucket] + 2'd1;
-                spill_used = 1'b1;
-                spill_lane = lane;
-                spill_bucket = bucket;
-                taken[port] = 1'b1;
-              end
-              if (taken[port] && late) late_word_increment++;
+        other = 1 - port;
+        offered_check = head_check[port];
+        if (offered_check.drop) begin
+          taken[port] = 1'b1;
+          drop_word_increment++;
+        end else if (offered_check.target) begin
+          lane = int'(offered_check.lane);
+          bucket = offered_check.bucket;
+
+          // An older event of the other port for the same FIFO goes in first, even from its skid register.
+          held_back = (older(head_order[other], head_order[port]) && !stored[other]
+                       && same_target(head_check[other], offered_check))
+                      || (older(skid_order[other], head_order[port])
+                          && same_target(skid_check[other], offered_check));
+
+          if (!held_back) begin
+            region_busy = region_count[lane][bucket] != 0
+                          || (refill_valid && int'(refill_lane) == lane && refill_bucket == bucket);
+            if (!region_busy && int'(fifo_count[lane][bucket]) + write_count[lane][bucket] < FIFO_DEPTH) begin
+              write_entry[lane][bucket][write_count[lane][bucket]] = {head[port].net[10:4], head[port].value};
+              write_count[lane][bucket]++;
+              stored[port] = 1'b1;
+            end else if (region_count[lane][bucket] < 3'(REGION_ROWS) && !spill_used) begin
+              row = {3'(lane), bucket, region_write[lane][bucket]};
+              overflow_mem[row] <= head[port].value;
+              side_slot[row] <= head[port].net[10:4];
+              region_write[lane][bucket] <= region_write[lane][bucket] + 2'd1;
+              spill_used = 1'b1;
+              spill_lane = lane;
+              spill_bucket = bucket;
+              stored[port] = 1'b1;
             end
           end
+          taken[port] = stored[port];
+          if (stored[port] && offered_check.late) late_word_increment++;
         end
       end
 
@@ -952,23 +1030,32 @@ module mlb_model #(
       end
 
       // INGRESS
+      for (int port_index = 0; port_index < 2; port_index++)
+        accepts[port_index] = word_in_valid[port_index] && in_ready[port_index];
       for (int port_index = 0; port_index < 2; port_index++) begin
-        accept = word_in_valid[port_index] && in_ready[port_index];
         input_event = {1'b1, word_in_net[port_index], word_in_value[port_index], word_in_delta[port_index]};
+        input_order = accept_count + ((port_index == 1 && accepts[0]) ? 32'd1 : 32'd0);
         skid_next = skid[port_index];
+        skid_order_next = skid_order[port_index];
         if (!head[port_index].valid || taken[port_index]) begin
-          head_next = skid[port_index].valid ? skid[port_index] : (accept ? input_event : '0);
+          head_next = skid[port_index].valid ? skid[port_index] : (accepts[port_index] ? input_event : '0);
+          head_order_next = skid[port_index].valid ? skid_order[port_index] : input_order;
           skid_next = '0;
-          head_old[port_index] <= 1'b0;
         end else begin
           head_next = head[port_index];
-          if (accept) skid_next = input_event;
-          head_old[port_index] <= 1'b1;
+          head_order_next = head_order[port_index];
+          if (accepts[port_index]) begin
+            skid_next = input_event;
+            skid_order_next = input_order;
+          end
         end
         head[port_index] <= head_next;
         skid[port_index] <= skid_next;
+        head_order[port_index] <= head_order_next;
+        skid_order[port_index] <= skid_order_next;
         in_ready[port_index] <= active_next && have_base_next && !skid_next.valid;
       end
+      accept_count <= accept_count + 32'(int'(accepts[0]) + int'(accepts[1]));
 
       // EXPANDER
       drop_map_increment = 0;
@@ -1281,10 +1368,17 @@ module mlb_model #(
       core_busy <= core_state_next != CORE_IDLE;
 
       // STATUS COUNTERS
-      drop_word <= add_saturating(drop_word, drop_word_increment);
-      late_word <= add_saturating(late_word, late_word_increment);
-      drop_map <= add_saturating(drop_map, drop_map_increment);
-      drop_return <= add_saturating(drop_return, drop_return_increment);
+      // The word counts take one more register than the others, because the queue registers its pulses.
+      drop_word_pulse <= 2'(drop_word_increment);
+      late_word_pulse <= 2'(late_word_increment);
+      drop_word_add <= drop_word_pulse;
+      late_word_add <= late_word_pulse;
+      drop_map_add <= 4'(drop_map_increment);
+      drop_return_add <= 5'(drop_return_increment);
+      drop_word <= add_saturating(drop_word, int'(drop_word_add));
+      late_word <= add_saturating(late_word, int'(late_word_add));
+      drop_map <= add_saturating(drop_map, int'(drop_map_add));
+      drop_return <= add_saturating(drop_return, int'(drop_return_add));
 
       // DONE AND IDLE
       nothing_due = 1'b1;
@@ -1309,8 +1403,7 @@ module mlb_model #(
 
       idle_next = active && expander_empty;
       for (int port_index = 0; port_index < 2; port_index++) begin
-        if (head[port_index].valid && (!have_base || at_or_before(head[port_index].delta, granted))) idle_next = 1'b0;
-        if (skid[port_index].valid && (!have_base || at_or_before(skid[port_index].delta, granted))) idle_next = 1'b0;
+        if (due_for_idle(head[port_index]) || due_for_idle(skid[port_index])) idle_next = 1'b0;
         if (word_out[port_index].valid) idle_next = 1'b0;
       end
       for (int step = 0; step < BUCKETS; step++) begin
