@@ -4,7 +4,7 @@ package mlb_pkg;
   // SIZES
   // Not every unit reads every size.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LANES = 8;
+  localparam int LANES = 5;
   localparam int PORTS = 8;
   localparam int WORD_PORTS = 2;
   localparam int BUCKETS = 4;
