@@ -9,7 +9,7 @@ could show.
 
 Rows 1 to 14 restate the findings of the architecture review
 (*Canvasback-MLB design review of the architecture plan*, section Findings), in
-its order. Rows 15 to 20 are the cases of a second review of the revised plan.
+its order. Rows 15 to 20 are the cases of a second review of the revised plan, and rows 21 to 32 those of a third review of the specification after it took those fixes.
 Every fix is in the specification.
 
 .. list-table::
@@ -182,6 +182,95 @@ Every fix is in the specification.
      - A synchronized busy level from the core side, reset to busy in the
        register domain. The front end takes no request until it reads low.
      - reg_reset
+   * - 21
+     - Returns of one slot with two delta tags back to back: the second run
+       started from a shadow word read before the first run was written, so
+       the first run's bits were lost.
+     - high
+     - A new run on the slot of the run that ends in the same cycle starts from
+       that run's word, ahead of the last written word and the read data.
+     - returns (one slot, two tags back to back)
+   * - 22
+     - The last return of a delta reached gate_in in cycle a while seq_idle,
+       computed from cycle a, still read high in a+1, so a sequencer could
+       grant the next delta with a return still in flight.
+     - medium
+     - No logic change. The interface states that the gate array counts as
+       drained only from the second cycle after its last gate_in valid to the
+       bridge, and the testbench sequencer keeps that rule.
+     - sequencer
+   * - 23
+     - A register access caught by a core reset either completed with its
+       write wiped or ran again after the sweep, depending on where a reg_clk
+       edge fell, so the outcome could not be predicted.
+     - medium
+     - The core side keeps its acknowledge state through a core reset until
+       the request falls. An access that reached the acknowledge completes,
+       and one that had not runs again after the sweep.
+     - core_reset (access in flight)
+   * - 24
+     - The four initial inbound credits shared the one-bit credit output with
+       the credit of the first event to leave, so one credit was lost.
+     - medium
+     - Each port counts the credits it owes and sends one a cycle.
+     - core_reset, sequencer
+   * - 25
+     - A return that arrived after a core reset but before the first grant was
+       stamped against a granted delta of zero.
+     - medium
+     - The four initial credits go out only once the bridge is active and the
+       first grant has set the window base.
+     - core_reset
+   * - 26
+     - A delta change inside the measured window costs about eight idle cycles
+       at the gate ports, so the throughput figure holds only within one delta.
+     - medium
+     - The sustained workload measures inside one granted delta, and the
+       specification states the cost of a delta change.
+     - workload
+   * - 27
+     - The flop count and cell area were underestimated.
+     - medium
+     - Trial synthesis counted 22,825 flops and 114,723 cells at eight lanes.
+       LANES is set to 5 (75,645 cells), and the outline is derived from the
+       synthesized area.
+     - first synthesis and placement runs
+   * - 28
+     - The request, acknowledge and busy levels into their first synchronizer
+       stage fail a plain setup check between the clocks by about 15 ps.
+     - medium
+     - Every path between reg_clk and core_clk carries a 900 ps maximum delay
+       without clock latency and no hold check, synchronizer inputs included.
+       No clock groups are used.
+     - early sign-off (constraints)
+   * - 29
+     - seq_grant_ready could be read as the registered condition of the same
+       cycle, which lets a second grant in.
+     - low
+     - The ready is a register loaded from the next state, low in the cycle
+       after a grant.
+     - sequencer
+   * - 30
+     - Round-robin reset values and the gate_out credit encoding were open.
+     - low
+     - Every pointer starts at the lowest index, and gate_out{p}_credit is a
+       binary count from 0 to 4.
+     - one_port, starvation
+   * - 31
+     - A first-use word after a core reset sends bits that did not change, and
+       a first return run can emit a word that the returns did not change.
+     - low
+     - Kept, since resynchronizing the gate array and the engines after a link
+       reset needs it. The specification states this exception to the
+       change-only rule.
+     - core_reset
+   * - 32
+     - Scan chains that mix reg_clk and core_clk flops have no defined phase
+       between the two shift clocks.
+     - low
+     - The reg_clk flops get a chain of their own, so no chain crosses
+       domains. Chain lengths are balanced over the other fifteen.
+     - scan stitching (not built yet)
 
 The architecture review's smaller points are fixed as well: a register map
 access takes the map port only in a cycle with no map read due, the flow takes
