@@ -137,6 +137,8 @@ module mlb #(
   logic                    grant_open;
   logic [15:0]             granted;
   logic [15:0]             base;
+  logic                    grant_handshake;
+  logic                    done_handshake;
   logic                    have_base;
   logic                    have_base_next;
   logic [3:0]              bucket_eligible;
@@ -145,10 +147,20 @@ module mlb #(
   logic [1:0]              head_valid;
   logic [1:0][23:0]        head_net;
   logic [1:0][63:0]        head_value;
-  logic [1:0][15:0]        head_delta;
+  logic [1:0]              head_late;
+  logic [1:0]              head_at_base;
+  logic [1:0]              head_beyond;
+  logic [1:0][1:0]         head_bucket;
   logic                    head_first;
   logic [1:0]              head_taken;
+  logic [1:0][23:0]        skid_net;
+  logic [1:0]              skid_late;
+  logic [1:0]              skid_at_base;
+  logic [1:0]              skid_beyond;
+  logic [1:0][1:0]         skid_bucket;
+  logic [1:0]              skid_older;
   logic                    ingress_due;
+  logic                    ingress_idle_due;
 
   // QUEUE TO LANES
   logic [LANES-1:0]        pop_valid;
@@ -294,51 +306,68 @@ module mlb #(
 
   // SEQUENCER HANDSHAKE
   mlb_sequencer_port sequencer_port (
-    .clk             (core_clk),
-    .reset           (core_reset),
-    .active          (active),
-    .active_next     (active_next),
-    .seq_grant_valid (seq_grant_valid),
-    .seq_grant_delta (seq_grant_delta),
-    .seq_grant_ready (seq_grant_ready),
-    .seq_done_valid  (seq_done_valid),
-    .seq_done_delta  (seq_done_delta),
-    .seq_done_ready  (seq_done_ready),
-    .seq_sent        (seq_sent),
-    .seq_idle        (seq_idle),
-    .ingress_due     (ingress_due),
-    .bucket_occupied (bucket_occupied),
-    .lanes_empty     (&lane_empty),
-    .ports_empty     (ports_empty),
-    .return_empty    (inbound_empty && reassembler_busy == '0 && egress_empty),
-    .grant_open      (grant_open),
-    .granted         (granted),
-    .base            (base),
-    .have_base       (have_base),
-    .have_base_next  (have_base_next),
-    .bucket_eligible (bucket_eligible)
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .active           (active),
+    .active_next      (active_next),
+    .seq_grant_valid  (seq_grant_valid),
+    .seq_grant_delta  (seq_grant_delta),
+    .seq_grant_ready  (seq_grant_ready),
+    .seq_done_valid   (seq_done_valid),
+    .seq_done_delta   (seq_done_delta),
+    .seq_done_ready   (seq_done_ready),
+    .seq_sent         (seq_sent),
+    .seq_idle         (seq_idle),
+    .ingress_due      (ingress_due),
+    .ingress_idle_due (ingress_idle_due),
+    .bucket_occupied  (bucket_occupied),
+    .lanes_empty      (&lane_empty),
+    .ports_empty      (ports_empty),
+    .return_empty     (inbound_empty && reassembler_busy == '0 && egress_empty),
+    .grant_open       (grant_open),
+    .granted          (granted),
+    .base             (base),
+    .grant_handshake  (grant_handshake),
+    .done_handshake   (done_handshake),
+    .have_base        (have_base),
+    .have_base_next   (have_base_next),
+    .bucket_eligible  (bucket_eligible)
   );
 
   // INGRESS
   mlb_ingress ingress (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .active_next    (active_next),
-    .have_base_next (have_base_next),
-    .have_base      (have_base),
-    .granted        (granted),
-    .word_in_valid  (word_in_valid),
-    .word_in_ready  (word_in_ready),
-    .word_in_net    (word_in_net),
-    .word_in_value  (word_in_value),
-    .word_in_delta  (word_in_delta),
-    .head_valid     (head_valid),
-    .head_net       (head_net),
-    .head_value     (head_value),
-    .head_delta     (head_delta),
-    .head_first     (head_first),
-    .head_taken     (head_taken),
-    .held_due       (ingress_due)
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .active_next     (active_next),
+    .have_base_next  (have_base_next),
+    .have_base       (have_base),
+    .granted         (granted),
+    .base            (base),
+    .seq_grant_delta (seq_grant_delta),
+    .grant_handshake (grant_handshake),
+    .done_handshake  (done_handshake),
+    .word_in_valid   (word_in_valid),
+    .word_in_ready   (word_in_ready),
+    .word_in_net     (word_in_net),
+    .word_in_value   (word_in_value),
+    .word_in_delta   (word_in_delta),
+    .head_valid      (head_valid),
+    .head_net        (head_net),
+    .head_value      (head_value),
+    .head_late       (head_late),
+    .head_at_base    (head_at_base),
+    .head_beyond     (head_beyond),
+    .head_bucket     (head_bucket),
+    .head_first      (head_first),
+    .head_taken      (head_taken),
+    .skid_net        (skid_net),
+    .skid_late       (skid_late),
+    .skid_at_base    (skid_at_base),
+    .skid_beyond     (skid_beyond),
+    .skid_bucket     (skid_bucket),
+    .skid_older      (skid_older),
+    .held_due        (ingress_due),
+    .idle_due        (ingress_idle_due)
   );
 
   // EVENT QUEUE
@@ -348,13 +377,23 @@ module mlb #(
     .head_valid      (head_valid),
     .head_net        (head_net),
     .head_value      (head_value),
-    .head_delta      (head_delta),
+    .head_late       (head_late),
+    .head_at_base    (head_at_base),
+    .head_beyond     (head_beyond),
+    .head_bucket     (head_bucket),
     .head_first      (head_first),
     .head_taken      (head_taken),
+    .skid_net        (skid_net),
+    .skid_late       (skid_late),
+    .skid_at_base    (skid_at_base),
+    .skid_beyond     (skid_beyond),
+    .skid_bucket     (skid_bucket),
+    .skid_older      (skid_older),
     .net_base        (net_base),
     .lane_enable     (lane_enable),
-    .base            (base),
+    .base_bucket     (base[1:0]),
     .grant_open      (grant_open),
+    .done_valid      (seq_done_valid),
     .bucket_eligible (bucket_eligible),
     .lane_ready      (lane_ready),
     .pop_valid       (pop_valid),

@@ -6,6 +6,10 @@ module mlb_ingress (
   input  logic              have_base_next,
   input  logic              have_base,
   input  logic [15:0]       granted,
+  input  logic [15:0]       base,
+  input  logic [15:0]       seq_grant_delta,
+  input  logic              grant_handshake,
+  input  logic              done_handshake,
 
   input  logic [1:0]        word_in_valid,
   output logic [1:0]        word_in_ready,
@@ -16,28 +20,95 @@ module mlb_ingress (
   output logic [1:0]        head_valid,
   output logic [1:0][23:0]  head_net,
   output logic [1:0][63:0]  head_value,
-  output logic [1:0][15:0]  head_delta,
+  output logic [1:0]        head_late,       // stamped before the base
+  output logic [1:0]        head_at_base,    // stamped at the base
+  output logic [1:0]        head_beyond,     // four or more deltas past the base
+  output logic [1:0][1:0]   head_bucket,
   output logic              head_first,
   input  logic [1:0]        head_taken,
 
-  output logic              held_due
+  output logic [1:0][23:0]  skid_net,
+  output logic [1:0]        skid_late,
+  output logic [1:0]        skid_at_base,
+  output logic [1:0]        skid_beyond,
+  output logic [1:0][1:0]   skid_bucket,
+  output logic [1:0]        skid_older,      // skid p was accepted before the other port's head
+
+  output logic              held_due,
+  output logic              idle_due
 );
 
   import mlb_pkg::*;
 
+  typedef struct packed {
+    logic       late;
+    logic       at_base;
+    logic       beyond;
+    logic [1:0] bucket;
+  } window_t;
+
   // PORT REGISTERS
   logic [1:0]        skid_valid;
-  logic [1:0][23:0]  skid_net;
   logic [1:0][63:0]  skid_value;
+  logic [1:0][15:0]  head_delta;
   logic [1:0][15:0]  skid_delta;
   logic [1:0]        ready_q;
-  logic [1:0]        head_waited;   // head was offered last cycle and not taken
+  logic [1:0]        head_ahead;    // port 1 events held that were accepted before head 0
+  logic [1:0]        skid_ahead;    // the same for skid 0
 
   logic [1:0]        accept;
   logic [1:0]        head_moves;
   logic [1:0]        skid_valid_next;
+  logic              port1_leaves;
+  logic [1:0]        input_ahead;
+  logic [1:0]        head_ahead_kept;
+  logic [1:0]        skid_ahead_kept;
+
+  window_t [1:0]     head_window;
+  window_t [1:0]     skid_window;
+  window_t [1:0]     head_window_kept;
+  window_t [1:0]     skid_window_kept;
+  window_t [1:0]     input_window;
+  logic [15:0]       base_after_done;
 
   assign word_in_ready = ready_q;
+
+  // WINDOW CLASS
+  // Every held event keeps its class against the base in flops, so the queue starts its store decision
+  // without a 16-bit subtract. Next cycle's class is worked out against each base that can follow (the
+  // same one, one past the granted delta after done, or a new grant) and the handshake picks one. The
+  // class uses comparisons instead of the difference, because the grant delta comes late from its pin.
+  function automatic window_t classify(input logic [15:0] delta, input logic [15:0] window_base);
+    logic borrow;
+    logic same_upper;
+    logic next_upper;
+    borrow = delta[1:0] < window_base[1:0];
+    same_upper = delta[15:2] == window_base[15:2];
+    next_upper = delta[15:2] - 14'd1 == window_base[15:2];
+    classify.late = delta[15] ^ window_base[15] ^ (delta[14:0] < window_base[14:0]);
+    classify.at_base = delta == window_base;
+    classify.beyond = !classify.late && !(borrow ? next_upper : same_upper);
+    classify.bucket = classify.late ? window_base[1:0] : delta[1:0];
+  endfunction
+
+  assign base_after_done = granted + 16'd1;
+
+  function automatic window_t next_window(input logic [15:0] delta, input window_t unmoved);
+    if (grant_handshake) begin
+      return classify(delta, seq_grant_delta);
+    end else if (done_handshake) begin
+      return classify(delta, base_after_done);
+    end
+    return unmoved;
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      head_window_kept[p] = next_window(head_delta[p], head_window[p]);
+      skid_window_kept[p] = next_window(skid_delta[p], skid_window[p]);
+      input_window[p] = next_window(word_in_delta[p], classify(word_in_delta[p], base));
+    end
+  end
 
   // HANDSHAKE
   always_comb begin
@@ -48,13 +119,28 @@ module mlb_ingress (
     end
   end
 
+  // ACCEPTANCE ORDER
+  // Port 0 entries count the port 1 entries accepted before them that are still held. An event accepted
+  // on port 1 in the same cycle is not counted, because port 0 wins a tie.
+  always_comb begin
+    port1_leaves = head_valid[1] && head_taken[1];
+    input_ahead = 2'(head_valid[1]) + 2'(skid_valid[1]) - 2'(port1_leaves);
+    head_ahead_kept = head_ahead - 2'(port1_leaves && head_ahead != 2'd0);
+    skid_ahead_kept = skid_ahead - 2'(port1_leaves && skid_ahead != 2'd0);
+  end
+
+  assign head_first = head_valid[0] && head_ahead != 2'd0;
+  assign skid_older[0] = skid_valid[0] && skid_ahead == 2'd0;
+  assign skid_older[1] = skid_valid[1] && head_valid[0] && head_ahead == 2'd2;
+
   // CONTROL
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= '0;
       skid_valid <= '0;
       ready_q <= '0;
-      head_waited <= '0;
+      head_ahead <= '0;
+      skid_ahead <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (head_moves[p]) begin
@@ -62,7 +148,20 @@ module mlb_ingress (
         end
         skid_valid[p] <= skid_valid_next[p];
         ready_q[p] <= active_next && have_base_next && !skid_valid_next[p];
-        head_waited[p] <= !head_moves[p];
+      end
+
+      if (!head_moves[0]) begin
+        head_ahead <= head_ahead_kept;
+      end else if (skid_valid[0]) begin
+        head_ahead <= skid_ahead_kept;
+      end else begin
+        head_ahead <= input_ahead;
+      end
+
+      if (!head_moves[0] && accept[0]) begin
+        skid_ahead <= input_ahead;
+      end else begin
+        skid_ahead <= skid_ahead_kept;
       end
     end
   end
@@ -89,19 +188,58 @@ module mlb_ingress (
     end
   end
 
-  // PORT ORDER
-  assign head_first = head_waited[1] && !head_waited[0];
+  // The classes load every cycle, also while the entry is empty, because the base can move under them.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (!head_moves[p]) begin
+        head_window[p] <= head_window_kept[p];
+      end else if (skid_valid[p]) begin
+        head_window[p] <= skid_window_kept[p];
+      end else begin
+        head_window[p] <= input_window[p];
+      end
+
+      if (!head_moves[p] && accept[p]) begin
+        skid_window[p] <= input_window[p];
+      end else begin
+        skid_window[p] <= skid_window_kept[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      head_late[p] = head_window[p].late;
+      head_at_base[p] = head_window[p].at_base;
+      head_beyond[p] = head_window[p].beyond;
+      head_bucket[p] = head_window[p].bucket;
+      skid_late[p] = skid_window[p].late;
+      skid_at_base[p] = skid_window[p].at_base;
+      skid_beyond[p] = skid_window[p].beyond;
+      skid_bucket[p] = skid_window[p].bucket;
+    end
+  end
 
   // EVENTS DUE FOR THE GRANTED DELTA
-  // Before the first grant every held event counts.
+  // Before the first grant every held event counts. For seq_idle a late event counts as an event of the
+  // base, so that an event stamped at a delta already done does not hold back the next grant.
   always_comb begin
+    logic base_due;
+    base_due = at_or_before(base, granted);
     held_due = 1'b0;
+    idle_due = 1'b0;
     for (int p = 0; p < 2; p++) begin
       if (head_valid[p] && (!have_base || at_or_before(head_delta[p], granted))) begin
         held_due = 1'b1;
       end
       if (skid_valid[p] && (!have_base || at_or_before(skid_delta[p], granted))) begin
         held_due = 1'b1;
+      end
+      if (head_valid[p] && (!have_base || (head_late[p] ? base_due : at_or_before(head_delta[p], granted)))) begin
+        idle_due = 1'b1;
+      end
+      if (skid_valid[p] && (!have_base || (skid_late[p] ? base_due : at_or_before(skid_delta[p], granted)))) begin
+        idle_due = 1'b1;
       end
     end
   end

@@ -15,6 +15,7 @@ module mlb_sequencer_port (
   output logic        seq_idle,
 
   input  logic        ingress_due,
+  input  logic        ingress_idle_due,
   input  logic [3:0]  bucket_occupied,
   input  logic        lanes_empty,
   input  logic        ports_empty,
@@ -23,6 +24,8 @@ module mlb_sequencer_port (
   output logic        grant_open,
   output logic [15:0] granted,
   output logic [15:0] base,
+  output logic        grant_handshake,
+  output logic        done_handshake,
   output logic        have_base,
   output logic        have_base_next,
   output logic [3:0]  bucket_eligible
@@ -30,8 +33,6 @@ module mlb_sequencer_port (
 
   logic        sent_q;
   logic        grant_fresh;   // first cycle after a grant, before seq_sent is sampled again
-  logic        grant_handshake;
-  logic        done_handshake;
   logic        grant_open_next;
   logic [15:0] base_next;
   logic        granted_empty;
@@ -64,7 +65,7 @@ module mlb_sequencer_port (
 
   // EMPTY CHECKS
   assign granted_empty = !ingress_due && !bucket_occupied[granted[1:0]] && lanes_empty && ports_empty;
-  assign due_empty = !ingress_due && (bucket_occupied & bucket_eligible) == 4'd0 && lanes_empty && ports_empty;
+  assign due_empty = !ingress_idle_due && (bucket_occupied & bucket_eligible) == 4'd0 && lanes_empty && ports_empty;
 
   // STATE
   // While a grant is open the base equals the granted delta, so the base bucket is the only eligible
