@@ -140,6 +140,7 @@ module mlb #(
   logic                    grant_handshake;
   logic                    done_handshake;
   logic                    have_base;
+  logic                    grant_ready;
   logic                    have_base_next;
   logic [3:0]              bucket_eligible;
 
@@ -227,8 +228,12 @@ module mlb #(
   assign word_in_net = {word_in1_net, word_in0_net};
   assign word_in_value = {word_in1_value, word_in0_value};
   assign word_in_delta = {word_in1_delta, word_in0_delta};
-  assign word_in0_ready = word_in_ready[0];
-  assign word_in1_ready = word_in_ready[1];
+  // READIES IN RESET
+  // The readies are flops that clear one cycle into the internal reset, so they
+  // are masked with it to accept nothing in that first cycle.
+  assign word_in0_ready = word_in_ready[0] && !core_reset;
+  assign word_in1_ready = word_in_ready[1] && !core_reset;
+  assign seq_grant_ready = grant_ready && !core_reset;
 
   assign word_out_ready = {word_out1_ready, word_out0_ready};
   assign word_out0_valid = word_out_valid[0];
@@ -297,6 +302,7 @@ module mlb #(
   mlb_sweep sweep (
     .clk            (core_clk),
     .reset          (core_reset),
+    .have_base_next (have_base_next),
     .sweep_active   (sweep_active),
     .sweep_address  (sweep_address),
     .active         (active),
@@ -312,7 +318,7 @@ module mlb #(
     .active_next      (active_next),
     .seq_grant_valid  (seq_grant_valid),
     .seq_grant_delta  (seq_grant_delta),
-    .seq_grant_ready  (seq_grant_ready),
+    .seq_grant_ready  (grant_ready),
     .seq_done_valid   (seq_done_valid),
     .seq_done_delta   (seq_done_delta),
     .seq_done_ready   (seq_done_ready),

@@ -52,6 +52,7 @@ module mlb_regs_core #(
   core_state_t state;
   core_state_t state_next;
   logic        request_sync;
+  logic        hold_ack;
 
   // CAPTURED REQUEST
   logic        access_write;
@@ -79,9 +80,11 @@ module mlb_regs_core #(
   logic        plain_write;
   logic [31:0] plain_rdata;
 
+  // Not cleared by a core reset, so that an acknowledged access stays
+  // acknowledged until the front end drops its request.
   mlb_sync #(.RESET_VALUE(1'b0)) request_synchronizer (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (request),
     .q     (request_sync)
   );
@@ -116,6 +119,10 @@ module mlb_regs_core #(
   end
 
   // ACCESS STATE
+  // A core reset keeps an access that has reached its acknowledge, so the
+  // outcome does not depend on where the register clock edge falls.
+  assign hold_ack = state == ACK && request_sync;
+
   always_comb begin
     state_next = state;
     case (state)
@@ -156,9 +163,9 @@ module mlb_regs_core #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= IDLE;
-      core_ack <= 1'b0;
-      core_busy <= 1'b0;
+      state <= hold_ack ? ACK : IDLE;
+      core_ack <= hold_ack;
+      core_busy <= hold_ack;
     end else begin
       state <= state_next;
       core_ack <= state_next == ACK;

@@ -2,6 +2,7 @@
 module mlb_sweep (
   input  logic       clk,
   input  logic       reset,
+  input  logic       have_base_next,
   output logic       sweep_active,
   output logic [6:0] sweep_address,
   output logic       active,
@@ -31,8 +32,8 @@ module mlb_sweep (
   assign active_next = !reset && (active || (sweep_active && sweep_address == 7'd127));
 
   // INITIAL CREDITS
-  // The pulse leads the credit output flops by one cycle, so it starts in the last sweep cycle and the
-  // four credits show in the first four active cycles.
+  // The pulse leads the credit output flops by one cycle. It waits for the first grant as well as the
+  // sweep, so no return can arrive before the granted delta is known.
   always_ff @(posedge clk) begin
     if (reset) begin
       credits_left <= 3'd4;
@@ -41,6 +42,6 @@ module mlb_sweep (
     end
   end
 
-  assign initial_credit = active_next && credits_left != 3'd0;
+  assign initial_credit = active_next && have_base_next && credits_left != 3'd0;
 
 endmodule
