@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_checkpoint 2_4_pdn
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Buffers from synthesis are rebuilt by placement-aware repair.
+remove_buffers
+
+set options [list -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+
+write_checkpoint 3_1_global_place

@@ -1,0 +1,6 @@
+run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+001,synth-lanes8,uncommitted,synth,-28,,,,,23543,117178
+002,place-lanes8,uncommitted,place,43.6,0,-8.4,0,,26152,121448
+003,place-lanes5-four-bands,uncommitted,place,0.8,0,-1.4,,,17206,80928
+004,place-lanes5-bands-by-lane,uncommitted,place,-10.6,-10.6,-5.5,0,,17200,81182
+005,place-lanes5-lone-lane-paired,uncommitted,place,-5.7,-5.7,-10.5,0,,17202,80958
