@@ -284,9 +284,11 @@ done_valid and sent_q (seq_sent registered every cycle). All reset to 0.
 * seq_grant_ready is a register, high when the bridge is active and no grant
   is open.
 * Grant handshake in cycle t: at the end of t, grant_open and have_base are set
-  and granted and base take seq_grant_delta. After the first grant the
-  sequencer grants consecutive deltas (G+1 after done(G)). The bridge does not
-  check this.
+  and granted takes seq_grant_delta. Only the first grant after a core reset
+  sets the base. After it the sequencer grants consecutive deltas (G+1 after
+  done(G)), so every later grant carries the base already. The bridge does not
+  check this, and keeping the base out of the grant keeps the grant pin off
+  the window paths.
 * done_valid is set at the end of cycle t when a grant is open, done_valid is
   low, t is not the cycle right after the grant handshake, sent_q is high, and
   nothing of the granted delta is left:

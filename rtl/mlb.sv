@@ -137,7 +137,6 @@ module mlb #(
   logic                    grant_open;
   logic [15:0]             granted;
   logic [15:0]             base;
-  logic                    grant_handshake;
   logic                    done_handshake;
   logic                    have_base;
   logic                    grant_ready;
@@ -333,7 +332,6 @@ module mlb #(
     .grant_open       (grant_open),
     .granted          (granted),
     .base             (base),
-    .grant_handshake  (grant_handshake),
     .done_handshake   (done_handshake),
     .have_base        (have_base),
     .have_base_next   (have_base_next),
@@ -349,8 +347,6 @@ module mlb #(
     .have_base       (have_base),
     .granted         (granted),
     .base            (base),
-    .seq_grant_delta (seq_grant_delta),
-    .grant_handshake (grant_handshake),
     .done_handshake  (done_handshake),
     .word_in_valid   (word_in_valid),
     .word_in_ready   (word_in_ready),

@@ -7,8 +7,6 @@ module mlb_ingress (
   input  logic              have_base,
   input  logic [15:0]       granted,
   input  logic [15:0]       base,
-  input  logic [15:0]       seq_grant_delta,
-  input  logic              grant_handshake,
   input  logic              done_handshake,
 
   input  logic [1:0]        word_in_valid,
@@ -75,9 +73,9 @@ module mlb_ingress (
 
   // WINDOW CLASS
   // Every held event keeps its class against the base in flops, so the queue starts its store decision
-  // without a 16-bit subtract. Next cycle's class is worked out against each base that can follow (the
-  // same one, one past the granted delta after done, or a new grant) and the handshake picks one. The
-  // class uses comparisons instead of the difference, because the grant delta comes late from its pin.
+  // without a 16-bit subtract. Next cycle's class is worked out against both bases that can follow (the
+  // same one, or one past the granted delta after done) and the done handshake picks one. A grant moves
+  // the base only before any event can be held, so it needs no term here.
   function automatic window_t classify(input logic [15:0] delta, input logic [15:0] window_base);
     logic borrow;
     logic same_upper;
@@ -94,9 +92,7 @@ module mlb_ingress (
   assign base_after_done = granted + 16'd1;
 
   function automatic window_t next_window(input logic [15:0] delta, input window_t unmoved);
-    if (grant_handshake) begin
-      return classify(delta, seq_grant_delta);
-    end else if (done_handshake) begin
+    if (done_handshake) begin
       return classify(delta, base_after_done);
     end
     return unmoved;

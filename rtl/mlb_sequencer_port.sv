@@ -24,7 +24,6 @@ module mlb_sequencer_port (
   output logic        grant_open,
   output logic [15:0] granted,
   output logic [15:0] base,
-  output logic        grant_handshake,
   output logic        done_handshake,
   output logic        have_base,
   output logic        have_base_next,
@@ -35,6 +34,7 @@ module mlb_sequencer_port (
   logic        grant_fresh;   // first cycle after a grant, before seq_sent is sampled again
   logic        grant_open_next;
   logic [15:0] base_next;
+  logic        grant_handshake;
   logic        granted_empty;
   logic        due_empty;
 
@@ -49,6 +49,11 @@ module mlb_sequencer_port (
     base_next = base;
     if (grant_handshake) begin
       grant_open_next = 1'b1;
+    end
+
+    // Only the first grant after a reset sets the base. Later grants carry the
+    // base already, and leaving it alone keeps the grant pin off the window paths.
+    if (grant_handshake && !have_base) begin
       base_next = seq_grant_delta;
     end
     if (done_handshake) begin
