@@ -68,3 +68,25 @@ clean-flow:
 # A script of one's own in the flow's environment, such as a report on a checkpoint.
 tcl:
 	$(PNR_RUN) $(SCRIPT)
+
+# CHECKS
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/mlb.toml
+PLACED_DEF := $(RESULTS_DIR)/3_2_place.def
+TARGET_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+.PHONY: signoff-quick signoff-early targets check-selftest ci
+signoff-quick:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+targets: place
+	python3 checks/targets.py --def $(PLACED_DEF) --floorplan-def $(RESULTS_DIR)/2_1_floorplan.def \
+	  --lef $(TARGET_LEFS) --before-stitch
+	python3 checks/flow_slack.py $(REPORTS_DIR)/3_2_place.txt
+
+check-selftest:
+	bash tests/check_targets_selftest.sh
+	bash tests/check_flow_slack_selftest.sh

@@ -4,3 +4,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 003,place-lanes5-four-bands,uncommitted,place,0.8,0,-1.4,,,17206,80928
 004,place-lanes5-bands-by-lane,uncommitted,place,-10.6,-10.6,-5.5,0,,17200,81182
 005,place-lanes5-lone-lane-paired,uncommitted,place,-5.7,-5.7,-10.5,0,,17202,80958
+006,place-lanes5-first-grant-base,2697771,place,14.6,0,-7.8,0,,17206,81161
