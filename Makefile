@@ -61,6 +61,7 @@ image: doc/images/mlb_placed.png
 doc/images/mlb_placed.png: $(RESULTS_DIR)/3_2_place.odb flow/image.tcl
 	@mkdir -p $(@D)
 	$(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
+	convert $(RESULTS_DIR)/mlb_placed_full.png -resize 50% -colors 64 PNG8:$@
 
 clean-flow:
 	rm -rf $(RESULTS_DIR)

@@ -18,4 +18,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.2 doc/images/mlb_placed.png
+save_image -resolution 0.2 $::env(RESULTS_DIR)/mlb_placed_full.png
