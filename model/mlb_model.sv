@@ -1,6 +1,6 @@
 // Cycle-accurate reference model of the bridge, written from the specification.
 module mlb_model #(
-  parameter int LANES = 8
+  parameter int LANES = mlb_pkg::LANES
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -441,6 +441,7 @@ module mlb_model #(
   logic [6:0]        map_slot;
   logic              map_area;
   logic [31:0]       read_value;
+  logic [2:0]        limit_port;
 
   // HEAD CHECKS
 
@@ -722,6 +723,8 @@ module mlb_model #(
   always @(posedge core_clk) begin
     core_sync_first <= core_rst_n;
     core_sync_second <= core_sync_first;
+    req_sync_first <= request_out;
+    req_sync_second <= req_sync_first;
 
     if (core_reset) begin
 
@@ -784,11 +787,6 @@ module mlb_model #(
         credit_limit[port_index] <= 6'd16;
       end
       blocked_q <= 1'b0;
-      core_state <= CORE_IDLE;
-      core_ack <= 1'b0;
-      core_busy <= 1'b0;
-      req_sync_first <= 1'b0;
-      req_sync_second <= 1'b0;
       lane_enable <= LANE_MASK;
       net_base <= '0;
       return_base <= '0;
@@ -804,10 +802,20 @@ module mlb_model #(
       drop_return_add <= '0;
       map_staged <= 1'b0;
 
-    end else begin
+      // An acknowledged access keeps its ack through the reset until the request falls, so the
+      // register domain never sees the ack drop under a request it still holds. Anything earlier is
+      // abandoned and taken again after the sweep.
+      if (core_state == CORE_ACK && req_sync_second) begin
+        core_state <= CORE_ACK;
+        core_ack <= 1'b1;
+        core_busy <= 1'b1;
+      end else begin
+        core_state <= CORE_IDLE;
+        core_ack <= 1'b0;
+        core_busy <= 1'b0;
+      end
 
-      req_sync_first <= request_out;
-      req_sync_second <= req_sync_first;
+    end else begin
 
       // SWEEP AND ACTIVE
       active_next = active;
@@ -1183,10 +1191,11 @@ module mlb_model #(
         inbound[port_index] <= inbound_entries;
         inbound_count[port_index] <= 3'(inbound_entry_count);
 
-        // The four credits after the sweep and the credits of leaving heads share one wire, so any
-        // that meet in one cycle are owed and sent in the following cycles.
+        // The four initial credits and the credits of leaving heads share one wire, so any that meet
+        // in one cycle are owed and sent in the following cycles. The initial ones wait for the first
+        // grant, because a return stamped before granted is valid would get a wrong delta.
         owed_total = int'(credit_owed[port_index]) + int'(leave[port_index]);
-        credit_next = active_next && owed_total != 0;
+        credit_next = active_next && have_base_next && owed_total != 0;
         return_credit[port_index] <= credit_next;
         credit_owed[port_index] <= 4'(owed_total - int'(credit_next));
       end
@@ -1285,6 +1294,7 @@ module mlb_model #(
       map_area = capture_addr >= 16'h1000 && capture_addr < 16'h3000 && capture_addr[1:0] == 2'b00;
       map_lane = int'(capture_addr[15:10]) - 4;
       map_slot = capture_addr[9:3];
+      limit_port = 3'((capture_addr - 16'h0010) >> 2);
       case (core_state)
         CORE_IDLE: begin
           if (req_sync_second && active) begin
@@ -1329,7 +1339,7 @@ module mlb_model #(
                 16'h0050: read_value = {16'd0, drop_return};
                 default: begin
                   if (capture_addr >= 16'h0010 && capture_addr < 16'h0030)
-                    read_value = {26'd0, credit_limit[capture_addr[4:2]]};
+                    read_value = {26'd0, credit_limit[limit_port]};
                 end
               endcase
               if (capture_write) begin
@@ -1339,7 +1349,7 @@ module mlb_model #(
                   16'h000C: return_base <= capture_wdata[12:0];
                   default: begin
                     if (capture_addr >= 16'h0010 && capture_addr < 16'h0030)
-                      credit_limit[capture_addr[4:2]] <= (capture_wdata[5:0] < 6'd16) ? 6'd16 : capture_wdata[5:0];
+                      credit_limit[limit_port] <= (capture_wdata[5:0] < 6'd16) ? 6'd16 : capture_wdata[5:0];
                   end
                 endcase
               end
