@@ -145,9 +145,14 @@ module mlb_egress #(
     end
   end
 
+  // The payload reads zero while valid is low, which the specification states for the port.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      if (load[port] && grant[port] != '0) begin
+      if (reset) begin
+        word_out_net[port] <= '0;
+        word_out_value[port] <= '0;
+        word_out_delta[port] <= '0;
+      end else if (load[port]) begin
         word_out_net[port] <= picked[port][103:80];
         word_out_value[port] <= picked[port][79:16];
         word_out_delta[port] <= picked[port][15:0];
