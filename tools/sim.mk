@@ -1,9 +1,8 @@
 # SIMULATION
-# make sim runs every bench run in Verilator, make sim-poppy runs them four-state in Poppy.
-# SIM_RUNS=name picks runs, SIM_SEED sets the stimulus seed.
 SIM_DIR := build/tb
 SIM_TOP := mlb_tb
-SIM_RUNS ?= workload latency random same_net window overflow registers one_port returns core_reset reg_reset sequencer
+# make sim SIM_RUNS=latency runs one run, SIM_SEED changes the stimulus
+SIM_RUNS ?= workload latency starvation same_net window overflow registers one_port returns core_reset reg_reset sequencer
 SIM_SEED ?= 1
 SIM_PERIOD_NS := 0.9
 SIM_FILES = rtl/mlb_pkg.sv $(filter-out rtl/mlb_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -27,23 +26,24 @@ $(SIM_DIR)/verilator/$(SIM_TOP): $(SIM_FILES)
 
 # A run passes when its last line, leaving out the simulator's own report, is BENCH PASS.
 sim: $(SIM_DIR)/verilator/$(SIM_TOP)
-	@failures=0; start=$$(date +%s.%N); \
+	@failures=0; start=$$(date +%s%N); \
 	for run in $(SIM_RUNS); do \
-	  begin=$$(date +%s.%N); \
+	  begin=$$(date +%s%N); \
 	  $< +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$run.log 2>&1; \
 	  last=$$(grep -v '^- ' $(SIM_DIR)/$$run.log | tail -n 1); \
-	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$begin) / 1e9 }"); \
 	  if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failures=$$((failures + 1)); fi; \
 	  printf '%-12s %-5s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep -h '^FIGURE' $(SIM_DIR)/$$run.log | grep -v 'FIGURE cycles' | tr '\n' ' ')"; \
 	  [ $$verdict = pass ] || grep -v '^- ' $(SIM_DIR)/$$run.log | tail -n 3 | sed 's/^/    /'; \
 	done; \
-	printf 'total %.1f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$start" | bc) $$failures; \
+	printf 'total %.1f s, %d failed\n' $$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }") $$failures; \
 	[ $$failures -eq 0 ]
 
 $(SIM_DIR)/files.f: $(SIM_FILES)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SIM_FILES) > $@
 
+# four-state runs
 sim-poppy: $(SIM_DIR)/files.f
 	@failures=0; \
 	for run in $(SIM_RUNS); do \
