@@ -9,9 +9,11 @@ cycle by cycle, are in the specification, and the sections cited here are its
 sections.
 
 All ports are on core_clk except the register port (``reg_*``), which is on
-reg_clk. Every output comes straight from a flop, apart from scan_out. A
+reg_clk. Every output comes from a flop, apart from scan_out. word_in ready
+and seq_grant_ready also pass an AND with the internal core reset. A
 handshake completes in a cycle in which valid and ready are both high at the
-rising edge. "Cycle t" is the time between core_clk edges t and t+1.
+rising edge. "Cycle t" is the time between core_clk edges t and t+1. Figures
+here are for LANES = 5.
 
 
 Ports
@@ -62,7 +64,8 @@ Word ports (west edge, core_clk, 405 ps in and out)
    * - word_out{n}_net
      - out
      - 24
-     - {RETURN_BASE, slot, lane}.
+     - {RETURN_BASE, slot, lane}. Net, value and delta are zero while valid
+       is low, from reset on.
    * - word_out{n}_value
      - out
      - 64
@@ -93,11 +96,13 @@ Gate-side ports (east edge, core_clk, 585 ps in and out)
      - out
      - 100
      - Four 25-bit bit events, slot j at [25j+24:25j]. Bit 24 of a slot is
-       the value and bits [23:0] the gate net.
+       the value and bits [23:0] the gate net. All zero in a cycle without a
+       group. In a group, a slot whose valid bit is low carries {0, gate net
+       base}.
    * - gate_out{p}_credit
      - in
      - 3
-     - Outbound credits returned in this cycle, 0 to 4.
+     - Outbound credits returned in this cycle, a binary count from 0 to 4.
    * - gate_in{p}_valid
      - in
      - 1
@@ -248,8 +253,9 @@ delta. Once raised, valid and the fields stay until the handshake. Each port
 carries its events in non-decreasing delta order. The bridge's ready is a
 register:
 
-* It is low while the bridge is not active (core reset and the sweep) and until
-  the first grant after them has set the window base.
+* It is low in every cycle of the internal core reset, the first included,
+  during the sweep, and until the first grant after them has set the window
+  base (see the specification, Resets and the sweep).
 * After that it is high while the port's skid register is empty. When the
   port's head cannot be stored, the port still accepts one more event into the
   skid register, and ready is low from the next cycle until the head moves on.
@@ -277,9 +283,9 @@ Outbound
 
 word_out0 carries the word events of the even lanes and word_out1 those of the
 odd lanes. Once valid is high, it and the fields stay until the handshake,
-unless a core reset clears them. A
-word event is emitted when a run of returning bits changes the held shadow word
-of its slot, or for the first run on a slot after a core reset.
+unless a core reset clears them. A word event is emitted when a run of
+returning bits changes the held shadow word of its slot, or for the first run
+on a slot after a core reset.
 
 Timing without contention
 -------------------------
@@ -288,9 +294,12 @@ Timing without contention
   cycle 7 (at most 8 is required).
 * A returning bit event that arrives in cycle 0, ends its run alone and changes
   its word shows as a word event at its word port in cycle 6.
-* With words sent to the lanes in turn, 16 changed bits a word and credits
-  returned at once, both ports accept a word every cycle and every lane sends
-  four bit events a cycle.
+* Under the sustained workload (see the specification, Throughput), both
+  ports accept a word every cycle and every lane sends four bit events a
+  cycle. That holds within one granted delta for a stream offered after its
+  grant. Words queued before their grant cut the two ports to one word a
+  cycle together while the stream lasts, and a delta change leaves the gate
+  ports idle for about eight cycles.
 
 
 Gate-side ports
@@ -309,8 +318,9 @@ is shown, against the credit it has given.
   ``CREDIT_LIMIT[p] - outstanding[p]``, where outstanding counts events sent
   and not yet credited.
 * The gate array returns credits on gate_out{p}_credit, 0 to 4 a cycle, as it
-  frees buffer entries, and never more than are outstanding. A credit given in
-  cycle t is subtracted at the end of t+1, so a group can use it from cycle t+2.
+  frees buffer entries, and never more than are outstanding. If it does
+  return more, the bridge's count stops at zero. A credit given in cycle t is
+  subtracted at the end of t+1, so a group can use it from cycle t+2.
 * Groups from different lanes interleave on a port in round-robin order. The
   groups of one lane leave in order, even when its words go to different
   ports.
@@ -322,16 +332,19 @@ Each port has a four-entry buffer in the bridge. The gate array sends at most
 one event a cycle on a port, and only while it holds a credit for that port.
 
 * After a core reset the gate array holds zero inbound credits.
-* In the first four cycles in which the bridge is active after the sweep,
-  gate_in{p}_credit is high on every port, so each port receives four credits.
+* For the first grant handshake after a core reset in cycle g,
+  gate_in{p}_credit is high in cycles g+1 to g+4 on every port, so each port
+  receives four credits. None comes before that grant.
 * After that gate_in{p}_credit is high for one cycle for each event that has
-  left the buffer, in the cycle after it left. An event that arrives in cycle
-  0 and is steered at once leaves at the end of cycle 1, and its credit shows
-  in cycle 2.
+  left the buffer, in the cycle after it left, or later while earlier credits
+  are still owed. Credits go out one a cycle in the order they fell due. An
+  event that arrives in cycle 0 and is steered at once leaves at the end of
+  cycle 1, and its credit shows in cycle 2 when nothing else is owed.
 * An event with a tag lane at or above LANES, or nonzero tag bits [23:19],
   leaves the buffer, returns its credit and counts in DROP_RETURN.
-* An event sent without a credit into a full buffer is dropped and counted in
-  DROP_RETURN.
+* An event sent without a credit, into a buffer that is full at the start of
+  the cycle, is dropped and counted in DROP_RETURN, even when the buffer's
+  head leaves in that cycle.
 * Events arriving while the bridge is not active are ignored.
 
 Returning bits merge into a run while they arrive in consecutive cycles at the
@@ -349,11 +362,14 @@ Sequencer handshake
 
 The sequencer and the bridge follow these rules.
 
-* seq_grant_ready is high when the bridge is active and no grant is open. A
-  grant handshake in cycle t opens the grant and sets the window base to the
-  granted delta at the end of t.
-* After the first grant the sequencer grants consecutive deltas, G+1 after the
-  done handshake of G. The bridge does not check this.
+* seq_grant_ready is high when the bridge is active and no grant is open. It
+  is low in the cycle after a grant handshake, and high in the cycle after a
+  done handshake. A grant handshake in cycle t opens the grant at the end of
+  t.
+* The first grant after a core reset sets the window base to the granted
+  delta. After it the sequencer must grant consecutive deltas, G+1 after the
+  done handshake of G, because later grants leave the base where the done
+  handshake put it. The bridge does not check this.
 * The sequencer drives seq_sent low no later than the cycle of each grant
   handshake, and raises it only when the engines have completed every word
   handshake stamped at or before the granted delta. It keeps seq_sent high
@@ -363,14 +379,16 @@ The sequencer and the bridge follow these rules.
   seq_sent high from cycle t+1 on and every event of that delta sent at its
   gate-side ports. A done handshake in cycle t closes the grant and moves the
   window base to the granted delta plus one at the end of t.
-* seq_grant_ready rises in the cycle after the done handshake at the earliest.
 * seq_idle is a registered level. It is high when the bridge is active and
   nothing stamped at or before the granted delta is held on the outbound path,
   and nothing at all is held on the return path (inbound buffers, steering,
   reassemblers, egress FIFOs and word output registers). Events held for later
   deltas do not hold it low.
 * The sequencer grants the next delta only after the done handshake, when
-  every bridge shows seq_idle and the gate array has drained.
+  every bridge shows seq_idle and the gate array has drained. The gate array
+  counts as drained only from the second cycle after its last gate_in valid
+  to the bridge, because seq_idle is registered and a return that arrives in
+  cycle a first holds it low in cycle a+2.
 * After a core reset the sequencer grants again the delta that was open.
 
 
@@ -383,8 +401,7 @@ Four-phase handshake
 #. The requester raises reg_req with reg_write, reg_addr and reg_wdata, and
    keeps them stable until reg_ack rises.
 #. The bridge raises reg_ack when the access is done. After a read, reg_rdata
-   holds the data while reg_ack is high. After a write its value is not
-   defined.
+   holds the data while reg_ack is high. After a write it is 0.
 #. The requester drops reg_req.
 #. The bridge drops reg_ack. The requester may raise the next request once
    reg_ack is low.
@@ -426,13 +443,13 @@ reset changes no register.
      - ID
      - RO
      - [31:16] 0x4D4C, [15:8] LANES, [7:0] 0x01
-     - 0x4D4C0801 at 8 lanes
+     - 0x4D4C0501
    * - 0x0004
      - CONTROL
      - RW
      - [7:0] lane_enable, one bit a lane. Bits at or above LANES read 0.
        [11:8] reserved for the stepping B threshold, reads 0.
-     - LANES ones (0x000000FF)
+     - LANES ones (0x0000001F)
    * - 0x0008
      - NET_BASE
      - RW
@@ -489,12 +506,33 @@ reset changes no register.
 
 The counters saturate at 0xFFFF and clear only at a core reset. DROP_WORD and
 LATE_WORD count up to two events a cycle, DROP_MAP one a lane and DROP_RETURN
-up to two a port.
+up to two a port. A counter shows an event some cycles after the decision, in
+the value that a read performed by the core side in that cycle or later
+returns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Counter
+     - Decision in cycle t
+     - Shown from cycle
+   * - DROP_WORD, LATE_WORD
+     - the head is dropped, or taken as late (cycle 1 of the event)
+     - t+3
+   * - DROP_MAP
+     - the compare finds the entry not valid or reserved bits set (cycle 4)
+     - t+2
+   * - DROP_RETURN
+     - a bad head leaves its buffer, or an arrival finds the buffer full
+     - t+2
 
 Map entries hold the gate net base in [23:0], the width minus one in [29:24],
 the destination port in [32:30] and the valid bit in [33]. Bits [63:34] must be
-written as zero, and an entry with any of them set drops its events. A map
-access for a lane at or above LANES is ignored and reads 0. The staging word is
+written as zero, and an entry with any of them set drops its events. The map
+area runs from 0x1000 to 0x2FFF. A map access for a lane at or above LANES
+(0x2400 and up at five lanes) is ignored and reads 0, and a MAP_LOW write
+there stages nothing. The staging word is
 shared by all lanes and slots, and only the MAP_HIGH address chooses the entry.
 A commit leaves the staged half in place, so a second MAP_HIGH write without a
 new MAP_LOW reuses it. Map reads return the entry, never the staging word.
@@ -514,13 +552,14 @@ values at the edge after that. The clock must run while the pin is low.
 Let cycle R be the first core_clk cycle after a core reset in which the
 internal reset is released.
 
+* word_in{n}_ready and seq_grant_ready are low in every cycle in which the
+  internal reset is asserted, from the first such cycle on.
 * Cycles R to R+127 sweep the memories. The bridge becomes active in cycle
   R+128.
-* gate_in{p}_credit is high in cycles R+128 to R+131 on every port.
-* seq_grant_ready is high from cycle R+128, so the first grant can complete in
-  R+128.
-* word_in{n}_ready is high at the earliest in R+129, the cycle after that
-  grant.
+* seq_grant_ready is high from cycle R+128, so the first grant g can complete
+  in R+128 at the earliest.
+* word_in{n}_ready is high from g+1 at the earliest, the cycle after that
+  grant, and gate_in{p}_credit is high in g+1 to g+4 on every port.
 * The register core side takes a waiting request from cycle R+128.
 
 What each reset alone does:
@@ -545,8 +584,8 @@ What each reset alone does:
        until active. The gate array's side is reset with it.
      - No effect.
    * - gate_in
-     - Inputs ignored until active, then four credits per port. The gate
-       array starts with zero credits.
+     - Inputs ignored until active. Four credits per port follow the first
+       grant. The gate array starts with zero credits.
      - No effect.
    * - seq
      - Grant ready, done valid and idle low until active. The open grant is
@@ -562,10 +601,12 @@ What each reset alone does:
        out in full.
      - No effect.
    * - Register access
-     - A request waits until the bridge is active. One whose acknowledge had
-       not yet reached reg_ack is performed again from the start after the
-       sweep, so a write can take effect twice, and a repeated MAP_HIGH write
-       finds no staged half and is ignored.
+     - A request waits until the bridge is active. An access that the core
+       side had acknowledged when the internal reset was asserted completes
+       normally, and a write it made is undone by the reset. Any other
+       access, taken or not and waiting for a map port or not, is performed
+       from the start after the sweep, so a write takes effect once. A
+       repeated MAP_HIGH write finds no staged half and is ignored.
      - No request is taken while applied. reg_ack falls. An access that the
        core side had taken is finished but not acknowledged. One it had not
        taken is not performed.
@@ -642,7 +683,8 @@ Where requests meet
    * - A word handshake in the cycle of the done handshake
      - The event is placed against the old base.
    * - A register access during a core reset
-     - Waits, and completes after the sweep.
+     - Completes if the core side had acknowledged it, else waits and is
+       performed after the sweep (see Resets).
    * - A register access during a register reset
      - Not taken until the reset ends and busy reads low.
    * - A register write to NET_BASE, RETURN_BASE or CONTROL while events flow

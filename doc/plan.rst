@@ -7,13 +7,15 @@ evaluation quadrant and the gate array. It turns each word event from the
 engines into bit events for the gate array, and it turns the bit events that
 come back into word events for the engines. The chip carries four copies, one
 a quadrant. We harden one copy flat in ASAP7, with the core clock at 900 ps at
-SS (0.63 V, 100 C), about 80,000 placed cells and 25 SRAM macros.
+SS (0.63 V, 100 C). It has five lanes and 16 SRAM macros, which came nearest
+the planned 80,000 placed cells (see Sizes and margins).
 
 This document is the source of the rules that the RTL, the reference model and
 the testbench are held to. What is seen at each port and register, and the
 outcome wherever two requests meet, is given in *Canvasback-MLB ports and
 registers*. The architecture review and its follow-up are kept in
-*Canvasback-MLB design review*.
+*Canvasback-MLB design review*, and what the chip team needs to place the
+block is in *Canvasback-MLB integration notes*.
 
 
 Names
@@ -37,7 +39,7 @@ Names
    * - Resets
      - ``core_rst_n``, ``reg_rst_n``, active low
    * - Sizing parameter
-     - ``LANES``, 8 (usable from 5 to 8)
+     - ``LANES``, 5 (usable from 5 to 8)
    * - Fixed sizes
      - 8 gate-side ports, 2 word ports, 4 delta buckets, 2-entry bucket FIFO,
        4-row overflow region, 128 slots a lane, 3-entry mask FIFO, 4-entry
@@ -56,6 +58,11 @@ every value of LANES.
 
 In this document "cycle t" is the time between core_clk edges t and t+1. A
 register written "at the end of cycle t" shows its new value in cycle t+1.
+
+Every round-robin pointer resets so that its first search starts at the
+lowest index: port 0 for a lane's steering, lane 0 for a gate-side port and
+for the refill, and the lowest lane of each word output port (lane 0 for
+word_out0, lane 1 for word_out1).
 
 
 Formats
@@ -281,8 +288,10 @@ Sequencer handshake and the window
 The bridge holds grant_open, granted (16 bits), base (16 bits), have_base,
 done_valid and sent_q (seq_sent registered every cycle). All reset to 0.
 
-* seq_grant_ready is a register, high when the bridge is active and no grant
-  is open.
+* seq_grant_ready is a register loaded from the next state: high in cycle
+  t+1 when the bridge will be active and no grant will be open in t+1. It is
+  therefore low in the cycle after a grant handshake, and high in the cycle
+  after a done handshake.
 * Grant handshake in cycle t: at the end of t, grant_open and have_base are set
   and granted takes seq_grant_delta. Only the first grant after a core reset
   sets the base. After it the sequencer grants consecutive deltas (G+1 after
@@ -403,9 +412,11 @@ cycle.
   starting after the lane it granted last.
 * At the end of the grant cycle the output register takes the group. Slot j
   of the group goes to slot j of the port as {value, gate net base + index}
-  with its valid bit. With no grant the valid bits clear. The counter updates
-  as ``outstanding + granted count - credit_q``, and the pointer takes the
-  granted lane.
+  with its valid bit. An unused slot has index 0 and value 0, so it carries
+  {0, gate net base}. With no grant the whole register clears. The counter
+  updates as ``outstanding + granted count - credit_q`` and stops at zero if
+  more credits return than are outstanding. The pointer takes the granted
+  lane.
 * Credits arriving on gate_out{p}_credit in cycle t are registered at the end of
   t and subtracted at the end of t+1. A credit arriving in a grant cycle does
   not help that grant.
@@ -441,13 +452,21 @@ Inbound buffers
   starting after the port it took last, one port whose head targets the lane,
   when the lane's reassembler is ready. The head leaves at the end of t and
   enters the lane's input stage.
-* gate_in{p}_credit is a register, high in cycle t+1 for a head that left in
-  cycle t, dropped heads included. One credit a cycle is enough, since at most
-  one head leaves a port in a cycle.
+* The buffer's fill is judged at the start of the cycle, so an event that
+  arrives at a full buffer is dropped even when the head leaves in that cycle.
+  One port can thus count two drops in a cycle.
+* Each port keeps a count of the credits it owes. The count starts at four
+  after a core reset and rises by one for each head that leaves, dropped heads
+  included. gate_in{p}_credit is a register. It is high in cycle t+1 when the
+  count, with a head leaving in t added, is nonzero in cycle t and the bridge
+  is active with a window base set by a grant in t+1. Each such cycle pays one
+  credit.
 
-Inbound credits start at zero in the gate array after a core reset. In the
-first four cycles in which the bridge is active, every gate_in{p}_credit is high,
-which hands each port its four credits.
+Inbound credits start at zero in the gate array after a core reset. The four
+initial credits wait for the first grant, because a return that arrived
+earlier would be stamped against a granted delta that is not yet valid. For a
+first grant handshake in cycle g they show in cycles g+1 to g+4, and a head
+that leaves meanwhile is paid after them.
 
 Reassembler
 -----------
@@ -461,8 +480,9 @@ bits.
   (it ends in this cycle because the delta bits changed), else the last
   written word when the last written slot equals M.slot, else the shadow's
   read data. The last written slot and word are a register set by every shadow
-  write and cleared only by reset, because a read in the cycle of a write to
-  the same row returns the old word (slot A, then B, then A again).
+  write except the sweep's and cleared by a core reset, because a read in the
+  cycle of a write to the same row returns the old word (slot A, then B, then
+  A again).
 * If a run is open for M's slot and M's two delta bits, the bit is merged into
   the run word. Otherwise any open run ends, and a new run opens with the
   start word (as its original) and the start word with the bit set (as its
@@ -489,8 +509,9 @@ Egress
 lanes and word_out1 the odd lanes, so two word events of one net never pass
 each other. Each port's output register loads, when it is empty or its word is
 accepted in this cycle, the head of the next lane in round-robin order after
-the lane it took last, and that head pops at the end of the cycle. Valid never
-falls without a handshake.
+the lane it took last, and that head pops at the end of the cycle. When no
+head is picked the register clears, so net, value and delta are zero while
+valid is low. Valid never falls without a handshake.
 
 
 Register port
@@ -523,14 +544,25 @@ Core side (core_clk)
     the held fields, go to BUSY.
   * BUSY: a plain register is written at the end of this cycle, or read into
     the read hold register, and the state goes to ACK with the acknowledge
-    high. A map access waits for its lane's map port (see Expander). A map
-    read fills the read hold register in the cycle after its port cycle.
+    high. A write loads 0 into the read hold register. A map access waits for
+    its lane's map port (see Expander). A map read fills the read hold
+    register in the cycle after its port cycle and acknowledges then. A
+    MAP_LOW write, and a MAP_HIGH write with nothing staged, need no map port
+    and complete in BUSY.
   * ACK: when the synchronized request is low, drop the acknowledge, go to
     IDLE.
 
-  A core reset returns the core side to IDLE with acknowledge and busy low and
-  abandons the access in flight. The front end still holds the request, so the
-  core side takes it again once the bridge is active.
+  A core reset keeps the ACK state: with the synchronized request still high
+  the core side stays in ACK with acknowledge and busy high, and leaves for
+  IDLE when the request falls, as usual. From any other state (IDLE, BUSY, or
+  waiting for a map port) a core reset returns it to IDLE with acknowledge and
+  busy low and abandons the access. The request synchronizer is not cleared by
+  the core reset, and the front end still holds the request, so the core side
+  takes an abandoned access again once the bridge is active. The outcome
+  therefore depends on core_clk state alone: an acknowledged access completes
+  (a write it made is then undone by the reset values), and any other access
+  is performed again from the start after the sweep. A repeated MAP_HIGH write
+  finds nothing staged and is ignored.
 
 Crossing
   Each level crosses through one ``mlb_sync`` (two flops). The address, data
@@ -545,6 +577,14 @@ Map writes
   staging word and sets the staged flag. A MAP_HIGH write commits {write data,
   staged word} to the entry that it addresses when the flag is set, and is
   ignored otherwise. A core reset clears the flag, and a commit leaves it set.
+  A map access to a lane at or above LANES is unmapped, so a MAP_LOW write
+  there stages nothing.
+
+Counters
+  Each counter increment is registered before it is added, and DROP_WORD and
+  LATE_WORD take one more register because the queue registers their pulses.
+  The delay each counter shows is given in *Canvasback-MLB ports and
+  registers*, section Registers.
 
 
 Resets and the sweep
@@ -569,11 +609,15 @@ Sweep
   at zero and every map entry at not valid.
 
 While the bridge is not active
-  word_in ready, seq_grant_ready, seq_done_valid, seq_idle and every
-  gate_out{p}_valid are low, gate_in{p}_credit is low (apart from the four initial
-  credits, which come after), gate_in and gate_out credit inputs are ignored,
-  and the core side of the register port takes no request. The word ports take
-  nothing until the sweep has ended and a grant has set the window base.
+  word_in ready, seq_grant_ready, seq_done_valid, seq_idle, every
+  gate_out{p}_valid and every gate_in{p}_credit are low, the gate_in and
+  gate_out credit inputs are ignored, and the core side of the register port
+  takes no new request. The word ports take nothing until the sweep has ended
+  and a grant has set the window base. The two readies are registers that
+  still hold their old value in the first cycle of the internal reset, so the
+  top ANDs each with the inverted internal reset. They are then low in every
+  cycle of the internal reset, the first included, and no handshake enters
+  logic that is being reset.
 
 First-use bits
   Each lane has fresh_out and fresh_ret, one bit a slot, all set by a core
@@ -644,36 +688,49 @@ Scan
 
 Scan is full, with 16 chains of muxed-D flops (SDFH, whose QN output inverts
 along the chain). The RTL leaves scan_in unread and ties scan_out to zero, and
-the flow stitches the chains by placement after swapping in the scan flops.
-The platform's default don't-use list bars the SDF and ICG cells, so the flow
-takes them off it. A chain never mixes clock domains without a lockup latch,
-which applies to the front end's flops on reg_clk. scan_en also enables every
-clock gate. The shift mode holds scan_en at 1 with both clocks at 10 ns and 4
-ns of input and output delay on every port. With about 16,000 flops each chain
-holds about 1,000.
+the flow stitches the chains after global placement, once it has swapped in
+the scan flops. The platform's default don't-use list bars the SDF and ICG
+cells, so the flow takes them off it. scan_en also enables every clock gate.
+The shift mode holds scan_en at 1 with both clocks at 10 ns and 4 ns of input
+and output delay on every port.
+
+The 15,361 flops of the five-lane design form 15 chains of 1,018 core_clk
+flops (scan_in[0] to [14]) and one chain of the 91 reg_clk flops of the
+register front end (scan_in[15] to scan_out[15]). No chain mixes the two
+clock domains, so no lockup latch is needed. The front end's two scan ports
+are timed on reg_clk in both modes.
 
 
 Sizes and margins
 =================
 
-All figures in this section are estimates. Those that rest on the macros'
-typical-only views carry their 10% derate. The first placement replaces the
-cell area, and the measured figures go into the run records.
+The cell areas below are measured from synthesis. Figures that
+rest on the macros' typical-only views (read data, setup and hold, power) are
+estimates and carry a 10% derate in timing.
+
+Lane count
+----------
+
+Trial synthesis of the whole RTL gave 114,723 cells at eight lanes, 88,628 at
+six and 75,645 at five. Eight lanes placed at more than 120,000 cells, half
+again the planned 80,000, so LANES is 5, which placed at 81,161 cells in run
+006. The macro count follows as 3 x 5 + 1 = 16.
 
 Core area
 ---------
 
-The flops alone (about 16,000 SDFH at 0.36 um2) take 5,800 um2, and we
-estimate 12,000 um2 of cells. The macros take
+The core is sized in the floorplan stage from the synthesized netlist with
+its scan flops, at the starting utilization of 62% and a height 1.4 times
+the width. For run 010 the cells take 11,668 um2 and the macros 4,896 um2:
 
-* 17 two-port macros at 8.36 x 33.6 um: 4,775 um2,
-* 8 single-port macros at 16.72 x 21.6 um: 2,889 um2,
+* 11 two-port macros at 8.36 x 33.6 um: 3,090 um2,
+* 5 single-port macros at 16.72 x 21.6 um: 1,806 um2.
 
-which is 7,660 um2. At 62% utilization the core is (12,000 + 7,660) / 0.62 =
-31,700 um2. With the height 1.4 times the width, the width is
-sqrt(31,700 / 1.4) = 150.5 um, so the core is about **151 x 211 um**. The
-first placement, with its hold buffers, replaces the cell estimate, and the
-outline is fixed at RTL freeze.
+So the core needs (11,668 + 4,896) / 0.62 = 26,715 um2, and its width is
+sqrt(26,715 / 1.4) = 138.1 um. On the row grid this gives 716 rows of 2,558
+sites, a core of **138.13 x 193.32 um** (ratio 1.400) inside a die of
+142.45 x 197.64 um with a 2.16 um margin. Run 006 sized its core at 138.3 x
+193.6 um from a slightly larger netlist. The outline is fixed at RTL freeze.
 
 Pins
 ----
@@ -694,18 +751,18 @@ Pins
    * - East
      - 8 x (gate_out 4 + 100 + 3, gate_in 1 + 25 + 1)
      - 1,072
-     - M4. Each port's eighth of the edge is 26.4 um, 550 tracks for 134
-       pins, one pin in 4.1 tracks.
+     - M4. Each port's eighth of the edge is 24.2 um, 503 tracks for 134
+       pins, one pin in 3.8 tracks.
    * - North
      - reg 83, seq 38, clocks and resets 4, scan 33
      - 158
-     - M5 at 0.048 um. 3,146 tracks on 151 um, 5% in use.
+     - M5 at 0.048 um. 2,878 tracks on 138 um, 5.5% in use.
 
-The north count includes the new seq_sent input. The register port counts
-reg_req, reg_write, reg_addr (16), reg_wdata (32), reg_ack and reg_rdata (32).
-The sequencer counts seq_grant_valid, seq_grant_delta (16), seq_grant_ready,
-seq_done_valid, seq_done_delta (16), seq_done_ready, seq_sent and seq_idle.
-That is 1,654 pins. M6 and M7 stay free for routing over the block.
+The register port counts reg_req, reg_write, reg_addr (16), reg_wdata (32),
+reg_ack and reg_rdata (32). The sequencer counts seq_grant_valid,
+seq_grant_delta (16), seq_grant_ready, seq_done_valid, seq_done_delta (16),
+seq_done_ready, seq_sent and seq_idle. That is 1,654 signal pins. The supply
+pins are the block's M9 straps (see Power).
 
 Latency
 -------
@@ -724,7 +781,9 @@ about 30 ps (SDFH, LVT, SS), and subtract the 25 ps setup uncertainty. The
 macros' read data comes about 240 ps after the clock (218 ps typical plus the
 10% derate), their setup and hold are about 55 ps, and each macro input carries
 about five hold buffers (about 12 ps each at FF, about 20 ps each at SS).
-The 5% OCV comes out of what is left, about 40 ps on a full-cycle path.
+The 5% OCV comes out of what is left, about 40 ps on a full-cycle path. The
+rows that start or end at a macro rest on its typical-only view and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -785,8 +844,7 @@ placement before and after this restructuring.
 Crossbar column
 ---------------
 
-At mid-height (between lanes 3 and 4, and between ports 3 and 4) these wires
-cross the east column.
+At mid-height, between ports 3 and 4, these wires cross the east column.
 
 .. list-table::
    :header-rows: 1
@@ -794,50 +852,48 @@ cross the east column.
 
    * - Bus
      - Wires
-   * - 8 lane groups (each lane's group must reach all eight port multiplexers)
-     - 8 x 60 = 480
+   * - 5 lane groups (each lane's group must reach all eight port multiplexers)
+     - 5 x 60 = 300
    * - 8 inbound heads to every lane's steering (valid, lane, slot, index,
        value, delta bits)
      - 8 x 21 = 168
    * - 8 steering picks back to the ports (valid and port)
      - 8 x 4 = 32
    * - grants back to the lanes
-     - 8
+     - 5
    * - credit limits from the north strip to ports 0 to 3
      - 4 x 6 = 24
 
-That is about 710, and we plan for 800 to cover scan, reset and enable nets.
+That is about 530, and we plan for 600 to cover scan, reset and enable nets.
 M5 at 0.048 um and M7 at 0.064 um give 20.8 + 15.6 = 36.5 vertical tracks per
-um, so 800 wires need 800 / 36.5 = 22 um at full use. The column's own cells
-(15% of the cell area, 1,800 um2) take 1,800 / 0.62 / 211 = 14 um, and we keep
-21 um of routing width beyond them. Over the resulting 35 um the two layers
-hold about 1,280 tracks, of which the power straps take about a sixth. The 800
-wires then fill about three quarters of what is left, and the rest serves the
-column's own cells.
+um, so 600 wires need 16.4 um at full use. We keep 21 um of routing width
+beyond the column's cells, which take 6.6 um as their share of the band width
+by area (1,410 um2 in run 010). Over the resulting 27.6 um the two layers hold
+about 1,000 tracks, of which the power straps take about a sixth, so the 600
+wires fill about 70% of what is left.
 
 Throughput
 ----------
 
-The sustained workload offers a word on both ports every cycle, sends the words
-to the lanes in turn with each lane's words on their own gate-side port, and
+The sustained workload offers a word on both ports every cycle, sends the
+words to the lanes in turn with lane L's words on gate-side port L, and
 returns credits at once.
 
 * Both word ports accept a word every cycle, because each head is taken in its
   first cycle while its lane's FIFO has room, and ready stays high while the
   skid register is empty. That is 2 words a cycle.
-* With 8 lanes each lane receives a word every 4 cycles. A word that changes
-  16 bits (2 x LANES on average) takes 4 emitter cycles of 4 bits, so the
-  emitter is busy every cycle and sends 4 bit events a cycle. The mask FIFO and
-  the lane-ready rule keep the next word's mask ready, so no cycle is lost
-  between words.
-* The rate is exact only when each lane's changed-bit count averages 16 over a
-  short repeating pattern. A random count with that mean is a random walk at
-  full load and will in time fill the lane's six queue entries and stall a
-  port. A word that changes 4k bits takes exactly k cycles, so the counts are
-  multiples of four.
-* The gate side carries 8 ports x 4 = 32 events a cycle, which is 4 x LANES at
-  8 lanes. That is why LANES stays at most 8, and why 7 lanes would need words
-  of fewer changed bits.
+* The words average 2 x LANES = 10 changed bits. A word that changes 4k bits
+  takes exactly k emitter cycles, so the counts are multiples of four: port
+  0's words change 8 bits and port 1's words change 12. With five lanes each
+  lane receives these in turn, 2 and 3 cycles apart, which keeps its emitter
+  busy every cycle at 4 bit events a cycle. The mask FIFO and the lane-ready
+  rule keep the next word's mask ready, so no cycle is lost between words.
+* A random changed-bit count with the same mean is a random walk at full load.
+  It will in time fill the lane's six queue entries and stall a port, so the
+  rate is exact only for a short repeating pattern.
+* The gate side carries 8 ports x 4 = 32 events a cycle, against the 20 that
+  five lanes send. 4 x LANES must stay within 32, which is why LANES stays at
+  most 8.
 * Each port grants its own lane every cycle. A group granted in cycle t is
   counted from t+1 until the credit returned in t+1 is subtracted at the end of
   t+2, so 8 of the 16 credits are outstanding and 8 are free. The minimum limit
@@ -846,20 +902,43 @@ returns credits at once.
 * Every slot that the workload uses is written once before its measured
   window, so no first-use word (which sends its full width) falls inside it.
 
+Two effects limit the rate outside one granted delta, and the workload is
+built around both:
+
+* Words queued before their grant. Words of a delta that arrive before it is
+  granted fill each lane's FIFO in that bucket and then spill into its
+  overflow region. While a region holds rows every store to that lane and
+  bucket spills too, and the macro takes one spill a cycle, while the refill
+  drains one row a cycle. The regions then never empty while the stream
+  lasts, and the two word ports together fall to one word a cycle. The
+  sustained workload therefore offers its stream only after the grant, and
+  within one granted delta.
+* A delta change. The gate ports are idle for about eight cycles between the
+  last group of one delta and the first group of the next: done waits until
+  the crossbar output registers are empty, seq_grant_ready rises in the cycle
+  after the done handshake, and the new delta's first pop needs five cycles to
+  reach the gate ports. The throughput figure holds only within one delta
+  (*Canvasback-MLB design review*, row 26).
+
 
 Floorplan
 =========
 
-The core is about 151 x 211 um (see Core area). The lanes lie in four
-horizontal bands of two lanes each, lanes 0 and 1 at the south, under a
-register strip along the north edge.
+The core is 138.13 x 193.32 um (see Core area). Each lane gets an equal share
+of the height below a 5.4 um register strip along the north edge, (193.32 -
+5.4) / 5 = 37.6 um. The lanes lie in horizontal bands of two lanes, 2, 2 and 1
+from the south, so lanes 0 and 1 form the south band and lane 4 stands alone
+at the top.
 
-* Band. From west to east: the queue's bucket storage for the band's two
-  lanes, the two boundary maps stacked, a 4 um channel for the map pins, lane
-  a's value store facing east, the two expanders, lane b's value store facing
-  west, lane a's shadow facing east, the two reassemblers with their egress
-  FIFOs, lane b's shadow facing west, then the crossbar column. Lanes a and b
-  of band k are lanes 2k and 2k+1.
+* Band. From west to east: the queue's bucket storage for the band's lanes,
+  the boundary maps stacked, a 4 um channel for the map pins, lane a's value
+  store facing east, the expanders, lane b's value store facing west, lane a's
+  shadow facing east, the reassemblers with their egress FIFOs, lane b's
+  shadow facing west, then the crossbar column. Lanes a and b of band k are
+  lanes 2k and 2k+1.
+* Lone lane. Lane 4 has no partner, so its shadow takes lane b's position,
+  facing west. Its value store and shadow then face each other across its
+  expander and reassembler.
 * Mirrored pairs. Each pair of value stores and each pair of shadows is
   mirrored around the logic that reads them, so both macros of a pair face
   their logic and neither faces the back of the other. The macros' pins are on
@@ -872,8 +951,6 @@ register strip along the north edge.
 * Crossbar column. The crossbar, the credit counters and the return steering
   form a column along the east edge, with the port flops against the pins. The
   column keeps 21 um of routing width beyond its cells (see Crossbar column).
-* Register strip. The register block lies under its pins along the north edge.
-  Its height follows from its cell area at 62% (about 5 to 8 um).
 * Pins by edge. Word ports take the middle of the west edge, from south to
   north word_out0, word_in0, word_in1, word_out1, with the input ports nearest
   the queue. Gate-side port k takes the k-th eighth of the east edge from the
@@ -884,23 +961,26 @@ register strip along the north edge.
   (two rows) at its ends. The hold buffers, about five on each input pin,
   stand just beyond the pin-side halo.
 
-Band check. The band height is (211 - 8) / 4 = 50.75 um, which holds one 33.6
-um macro with its halos or two stacked maps (2 x 21.6 + halos = 44.4 um). The
-fixed widths across a band are the maps (16.7 um), four two-port macros (33.4
-um), five halo pairs (10 um), the map channel (4 um) and the column's routing
-width (21 um), 85 um in all. The remaining 66 um is shared by area among the
-queue storage, the expanders, the reassemblers and the column's cells, which
-also fill the 15 um of band height beside each 33.6 um macro.
+Band check. A two-lane band is 75.2 um high. It holds a row of 33.6 um
+two-port macros with their end halos, and two stacked maps (2 x 21.6 um plus
+halos, 44.3 um). The lone band is 37.6 um and holds one map or one two-port
+macro with its halos (34.7 um). The fixed widths across a band are the maps
+(16.7 um), four two-port macros (33.4 um), five halo pairs (10 um), the map
+channel (4 um) and the column's routing width (21 um), 85.2 um in all. The
+remaining 52.9 um is shared by synthesized area among the queue storage (14.8
+um), the expanders (18.3 um), the reassemblers (13.2 um) and the column's
+cells (6.6 um), which also fill the band height beside the macros.
 
 Power
 -----
 
 Rails run on M1 and M2, straps on M5 and M6 over the cells and over the macros
-(whose supply pins are on M4), straps on M7, and a mesh on M8 and M9. Signals
-use M1 to M7. The static drop is at most 3% a rail (19 mV at 0.63 V), with 3 mW
-a macro (75 mW for the 25 macros). We assume the chip's grid lands on the
-block's M9 straps every 10.8 um along each strap, and sign-off places its feed
-points there.
+(whose supply pins are on M4), straps on M7, and a mesh on M8 and M9 at a
+pitch of 21.6 um for each net. Signals use M1 to M7. The M9 straps are the
+block's supply pins. Sign-off feeds each net along them and checks the static
+drop against 3% of the supply (19 mV at 0.63 V), with an estimated 3 mW a
+macro (48 mW for the 16 macros). How the 3% is shared with the chip's grid is
+in *Canvasback-MLB integration notes*.
 
 
 Stepping B
@@ -935,7 +1015,8 @@ engines have sent that delta.
    * - Run
      - What it shows
    * - workload
-     - Sustained traffic as described under Throughput. It prints
+     - Sustained traffic as described under Throughput, offered after its
+       grant and measured inside one granted delta. It prints
        ``FIGURE bit_events_per_lane_cycle`` and ``FIGURE word_accepts_per_cycle``
        over a steady window, which must reach 4.0 and 2.0, and gives the
        activity for power.
@@ -972,9 +1053,9 @@ engines have sent that delta.
        change nothing, a change of delta bits within a slot, and dropped tags.
    * - core_reset
      - A core reset alone in mid-traffic, the sweep, the four initial inbound
-       credits, first-use words in both directions, a register request held
-       across the reset, and a word and a grant in the first cycle after the
-       reset ends.
+       credits after the first grant, first-use words in both directions,
+       a register write caught by the reset, and a word, a grant and a
+       register access in the first cycle after the reset ends.
    * - reg_reset
      - A register reset alone in mid-traffic with a request in flight, the
        busy rule, and a request in the first cycle after the reset ends.
