@@ -843,8 +843,12 @@ module mlb_model #(
       if (grant_handshake) begin
         grant_open_next = 1'b1;
         granted_next = seq_grant_delta;
-        base_next = seq_grant_delta;
         have_base_next = 1'b1;
+      end
+
+      // only the first grant after a reset sets the base
+      if (grant_handshake && !have_base) begin
+        base_next = seq_grant_delta;
       end
       if (done_handshake) begin
         grant_open_next = 1'b0;
