@@ -10,14 +10,18 @@ export REPORTS_DIR := build/flow/reports
 export LOG_DIR := build/flow/logs
 FLOW_LOGS := $(LOG_DIR)
 
-.PHONY: all synth floorplan place flow image clean-flow tcl FORCE
+.PHONY: all synth floorplan place cts route final gds flow image clean-flow tcl FORCE
 all: flow
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_4_pdn.odb
 place: $(RESULTS_DIR)/3_2_place.odb
-flow: place image
+cts: $(RESULTS_DIR)/4_2_cts_repair.odb
+route: $(RESULTS_DIR)/5_3_fill.odb
+final: $(RESULTS_DIR)/6_final.def
+gds: $(RESULTS_DIR)/6_final.gds
+flow: gds image
 
 # A stage runs again when the digest of its inputs changes: the files it
 # reads and its settings. The digest file is rewritten only when its content
@@ -36,8 +40,14 @@ $(eval $(call digest,2_1_floorplan,$(RESULTS_DIR)/1_synth.v flow/floorplan.tcl f
 $(eval $(call digest,2_2_macros,$(RESULTS_DIR)/2_1_floorplan.odb flow/macros.tcl $(flow_common),$(macros_settings),$(RESULTS_DIR)/2_1_floorplan.odb))
 $(eval $(call digest,2_3_pins,$(RESULTS_DIR)/2_2_macros.odb flow/pins.tcl $(flow_common),$(pins_settings),$(RESULTS_DIR)/2_2_macros.odb))
 $(eval $(call digest,2_4_pdn,$(RESULTS_DIR)/2_3_pins.odb flow/pdn.tcl $(flow_common),$(pdn_settings),$(RESULTS_DIR)/2_3_pins.odb))
-$(eval $(call digest,3_1_global_place,$(RESULTS_DIR)/2_4_pdn.odb flow/global_place.tcl $(flow_common),$(global_place_settings),$(RESULTS_DIR)/2_4_pdn.odb))
+$(eval $(call digest,3_1_global_place,$(RESULTS_DIR)/2_4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(flow_common),$(global_place_settings),$(RESULTS_DIR)/2_4_pdn.odb))
 $(eval $(call digest,3_2_place,$(RESULTS_DIR)/3_1_global_place.odb flow/place.tcl flow/report.tcl $(flow_common),$(place_settings),$(RESULTS_DIR)/3_1_global_place.odb))
+$(eval $(call digest,4_1_cts,$(RESULTS_DIR)/3_2_place.odb flow/cts.tcl flow/report.tcl $(flow_common),$(cts_settings),$(RESULTS_DIR)/3_2_place.odb))
+$(eval $(call digest,4_2_cts_repair,$(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/report.tcl $(flow_common),$(cts_repair_settings),$(RESULTS_DIR)/4_1_cts.odb))
+$(eval $(call digest,5_1_global_route,$(RESULTS_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/report.tcl $(flow_common),$(global_route_settings),$(RESULTS_DIR)/4_2_cts_repair.odb))
+$(eval $(call digest,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb flow/detail_route.tcl $(flow_common),$(route_settings),$(RESULTS_DIR)/5_1_global_route.odb))
+$(eval $(call digest,5_3_fill,$(RESULTS_DIR)/5_2_route.odb flow/fill.tcl $(flow_common),$(fill_settings),$(RESULTS_DIR)/5_2_route.odb))
+$(eval $(call digest,6_final,$(RESULTS_DIR)/5_3_fill.odb flow/final.tcl flow/report.tcl $(flow_common),$(final_settings),$(RESULTS_DIR)/5_3_fill.odb))
 
 $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.digest
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
@@ -55,13 +65,36 @@ $(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/3_1_global_place.digest
 	$(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_1_global_place.log
 $(RESULTS_DIR)/3_2_place.odb: $(RESULTS_DIR)/3_2_place.digest
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_2_place.log
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/4_1_cts.digest
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_1_cts.log
+$(RESULTS_DIR)/4_2_cts_repair.odb: $(RESULTS_DIR)/4_2_cts_repair.digest
+	$(PNR_RUN) flow/cts_repair.tcl 2>&1 | tee $(LOG_DIR)/4_2_cts_repair.log
+$(RESULTS_DIR)/5_1_global_route.odb: $(RESULTS_DIR)/5_1_global_route.digest
+	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_global_route.log
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_route.digest
+	$(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+$(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/5_3_fill.digest
+	$(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOG_DIR)/5_3_fill.log
+$(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.digest
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+
+# The merge reads the final DEF with the platform's layer map and takes the
+# cells' layouts from their GDS files.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def flow/gds.py
+	$(GDS_RUN) -rd def_file=$< -rd out=$@ -rd tech=$(KLAYOUT_TECH_FILE) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(GDS_FILES)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/gds.py 2>&1 | tee $(LOG_DIR)/6_gds.log
 
 # PICTURES
-image: doc/images/mlb_placed.png
+image: doc/images/mlb_placed.png doc/images/mlb_routed.png
 doc/images/mlb_placed.png: $(RESULTS_DIR)/3_2_place.odb flow/image.tcl
 	@mkdir -p $(@D)
-	$(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
+	IMAGE_STAGE=3_2_place IMAGE_NAME=mlb_placed $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
 	convert $(RESULTS_DIR)/mlb_placed_full.png -resize 50% -colors 64 PNG8:$@
+doc/images/mlb_routed.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_STAGE=6_final IMAGE_NAME=mlb_routed $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image_routed.log
+	convert $(RESULTS_DIR)/mlb_routed_full.png -resize 50% -colors 64 PNG8:$@
 
 clean-flow:
 	rm -rf $(RESULTS_DIR)
@@ -76,16 +109,20 @@ SIGNOFF_CONFIG := signoff/mlb.toml
 PLACED_DEF := $(RESULTS_DIR)/3_2_place.def
 TARGET_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: signoff-quick signoff-early targets check-selftest ci
+.PHONY: signoff-quick signoff-early signoff-slack targets check-selftest ci
 signoff-quick:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Sign-off slack and electrical checks on the routed DEF, between layouts.
+signoff-slack: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/quick
 
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 targets: place
 	python3 checks/targets.py --def $(PLACED_DEF) --floorplan-def $(RESULTS_DIR)/2_1_floorplan.def \
-	  --lef $(TARGET_LEFS) --before-stitch
+	  --lef $(TARGET_LEFS)
 	python3 checks/flow_slack.py $(REPORTS_DIR)/3_2_place.txt
 
 check-selftest:

@@ -11,10 +11,14 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] mlb_common.sdc]
 
 # CORE CLOCK PORTS
-# Word ports, the sequencer handshake and the scan pins.
+# Word ports, the sequencer handshake and the scan pins of the core chains.
+set core_scan {scan_en}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan scan_in\[$chain\] scan_out\[$chain\]
+}
 set core_side [at_mean_arrival core_clk]
-set core_inputs [get_ports -filter "direction == input" {word_* seq_* scan_*}]
-set core_outputs [get_ports -filter "direction == output" {word_* seq_* scan_*}]
+set core_inputs [get_ports -filter "direction == input" [concat {word_* seq_*} $core_scan]]
+set core_outputs [get_ports -filter "direction == output" [concat {word_* seq_*} $core_scan]]
 set_input_delay {*}$core_side -max 405 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 405 $core_outputs
@@ -29,9 +33,10 @@ set_output_delay {*}$core_side -max 585 $gate_outputs
 set_output_delay {*}$core_side -min 0 $gate_outputs
 
 # REGISTER PORT
+# The front end's scan chain (scan_in[15] to scan_out[15]) is on reg_clk.
 set reg_side [at_mean_arrival reg_clk]
-set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set reg_outputs [get_ports {reg_ack reg_rdata*}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[15]}]
+set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[15]}]
 set_input_delay {*}$reg_side -max 4000 $reg_inputs
 set_input_delay {*}$reg_side -min 0 $reg_inputs
 set_output_delay {*}$reg_side -max 4000 $reg_outputs

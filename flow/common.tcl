@@ -15,17 +15,64 @@ proc load_libraries {} {
 }
 
 # CHECKPOINTS
-proc read_checkpoint {name} {
+# Behind the tree, the constraints are read with the tree marked as built,
+# which puts the port delays against the registers' mean clock arrival.
+proc read_checkpoint {name {tree_built 0}} {
   load_libraries
   read_db $::env(RESULTS_DIR)/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FILE)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc write_checkpoint {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
+  write_scan_chains $::env(RESULTS_DIR)/$name.def
+}
+
+# SCAN CHAINS IN DEF
+# The database holds no scan chains, so the section is written from the
+# stitch listing into every DEF written after the stitch.
+proc write_scan_chains {def} {
+  set listing $::env(RESULTS_DIR)/scan_chains.txt
+  if {![file exists $listing]} {
+    return
+  }
+  set in [open $listing]
+  set lines [split [string trim [read $in]] \n]
+  close $in
+  set first [[ord::get_db_block] findInst [lindex [regexp -all -inline {\S+} [lindex $lines 0]] 3]]
+  if {$first eq "NULL" || [[$first findITerm SI] getNet] eq "NULL"} {
+    return
+  }
+
+  set section "SCANCHAINS [llength $lines] ;\n"
+  foreach line $lines {
+    set flops [lassign [regexp -all -inline {\S+} $line] chain scan_in scan_out]
+    append section "    - $chain\n      + PARTITION $chain\n      + START PIN $scan_in\n      + ORDERED"
+    foreach flop $flops {
+      append section "\n        $flop ( IN SI ) ( OUT QN )"
+    }
+    append section "\n      + STOP PIN $scan_out ;\n"
+  }
+  append section "END SCANCHAINS\n"
+
+  set file [open $def]
+  set text [read $file]
+  close $file
+  set end [string first "\nEND NETS\n" $text]
+  set at [expr {$end + [string length "\nEND NETS\n"]}]
+  set file [open $def w]
+  puts -nonewline $file [string range $text 0 [expr {$at - 1}]]
+  puts -nonewline $file $section
+  puts -nonewline $file [string range $text $at end]
+  close $file
 }
 
 proc um {value} {

@@ -54,7 +54,10 @@ export MACRO_HALO_END := 0.54
 # behind it, and the routing width kept free in the crossbar column.
 export MAP_CHANNEL_WIDTH := 4.0
 export CROSSBAR_ROUTING_WIDTH := 21
-macros_settings := MACRO_HALO_PIN MACRO_HALO_BACK MACRO_HALO_END MAP_CHANNEL_WIDTH CROSSBAR_ROUTING_WIDTH
+# Two thirds of an M5 pitch (see flow/macros.tcl).
+export MACRO_WEST_PIN_SHIFT := 0.032
+macros_settings := MACRO_HALO_PIN MACRO_HALO_BACK MACRO_HALO_END MAP_CHANNEL_WIDTH CROSSBAR_ROUTING_WIDTH \
+                   MACRO_WEST_PIN_SHIFT
 
 # PINS
 export IO_PLACER_H := M4
@@ -77,9 +80,63 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export GPL_TIMING_DRIVEN := 1
 export GPL_ROUTABILITY_DRIVEN := 1
-global_place_settings := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
+
+# SCAN CHAINS
+# Stitched after global placement. The register front end on reg_clk has one
+# chain on scan_in[15] and scan_out[15], and the core_clk flops share the
+# others. Bands of 2.16 um (eight
+# rows) set the serpentine's step inside a chain's strip.
+export SCAN_CHAINS := 16
+export SCAN_CLOCK_PORTS := core_clk reg_clk
+export SCAN_FRONT_CLOCK := reg_clk
+export SCAN_FRONT_CHAIN := 15
+export SCAN_BAND_HEIGHT := 2.16
+global_place_settings := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+                         SCAN_CHAINS SCAN_CLOCK_PORTS SCAN_FRONT_CLOCK SCAN_FRONT_CHAIN SCAN_BAND_HEIGHT
 
 # DETAILED PLACEMENT AND REPAIR
 export SETUP_SLACK_MARGIN := 0
 export HOLD_BUF_CELL := BUFx2_ASAP7_75t_L
 place_settings := SETUP_SLACK_MARGIN HOLD_BUF_CELL
+
+# CLOCK TREE
+# Clock wires are estimated on M5 (19 ohm/um against the platform's 51 for
+# clock nets). The skew bound keeps the port registers within 30 ps of the
+# mean arrival.
+export CLOCK_WIRE_LAYER := M5
+export CTS_BUF_LIST := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF := BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW := 30
+export CTS_MACRO_BUF := BUFx8_ASAP7_75t_L
+cts_settings := CLOCK_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MACRO_BUF
+
+# REPAIR BEHIND THE TREE
+# The macros' inputs ask about 50 ps of hold, and their views are typical
+# only, so hold is repaired with 20 ps in hand at both corners. Routing took
+# up to 13 ps of a 15 ps margin.
+export HOLD_SLACK_MARGIN := 20
+cts_repair_settings := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+# GLOBAL ROUTE
+global_route_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+# DETAILED ROUTE
+# Signals are routed on M2 to M7 and reach the M1 pins by vias. M8 and M9
+# carry the supply mesh alone.
+export ROUTE_TIME_LIMIT := 3600
+route_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT
+
+# FILL
+# Each threshold voltage has fillers of its own implant.
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+fill_settings := FILL_CELLS
+
+# FINAL
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+final_settings := FILL_CELLS RCX_RULES
+
+# GDS
+# The fake macros have no layout, so their cells stay empty in the GDS.
+export KLAYOUT_TECH_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY := fake.*

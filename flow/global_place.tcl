@@ -15,4 +15,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$options
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 write_checkpoint 3_1_global_place

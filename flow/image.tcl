@@ -2,7 +2,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/3_2_place.def
+read_def $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).def
 
 # The supply wiring and pins are dropped in this session only, since they
 # would hide the cells.
@@ -18,4 +18,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.2 $::env(RESULTS_DIR)/mlb_placed_full.png
+save_image -resolution 0.2 $::env(RESULTS_DIR)/$::env(IMAGE_NAME)_full.png

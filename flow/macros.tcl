@@ -135,9 +135,16 @@ puts $summary [format "lane height %6.1f um, register strip %5.1f um" $lane_heig
 proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
+# A macro facing west has its pin squares centred on M5 tracks, so the router
+# drops every pin's via onto one track along the edge and cannot close. It
+# moves east by MACRO_WEST_PIN_SHIFT, which puts its pins off the tracks as
+# those of a macro facing east are.
 proc place {inst x y orientation} {
   set x [snap $x 0.432]
   set y [snap $y 2.16]
+  if {$orientation eq "R0"} {
+    set x [expr {$x + $::env(MACRO_WEST_PIN_SHIFT)}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   puts $::summary [format "%-40s %-3s %7.2f %7.2f" [$inst getName] $orientation $x $y]

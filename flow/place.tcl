@@ -4,6 +4,10 @@ read_checkpoint 3_1_global_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every port and its logic.
+buffer_ports -inputs -outputs
+
 # DESIGN RULES
 repair_design
 detailed_placement

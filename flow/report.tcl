@@ -17,7 +17,7 @@ proc report_stage {name} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP}} {
       continue
     }
     incr cells
@@ -60,4 +60,19 @@ proc report_stage {name} {
 proc report_design_area_string {} {
   with_output_to_variable text { report_design_area }
   string trim $text
+}
+
+# CLOCK REPORT
+proc report_clocks {name} {
+  set out [open [report_file $name.clocks.txt] w]
+  foreach corner $::env(CORNERS) {
+    puts $out "corner $corner"
+    with_output_to_variable text { report_clock_latency -corner $corner -digits 1 }
+    puts $out $text
+    with_output_to_variable text { report_clock_skew -setup -corner $corner -digits 1 }
+    puts $out $text
+    with_output_to_variable text { report_clock_skew -hold -corner $corner -digits 1 }
+    puts $out $text
+  }
+  close $out
 }
