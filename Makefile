@@ -33,7 +33,7 @@ $(RESULTS_DIR)/$(1).digest: $(4) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-flow_common := flow/common.tcl $(SET_RC_TCL) $(SDC_FILES)
+flow_common := flow/common.tcl flow/scan.tcl $(SET_RC_TCL) $(SDC_FILES)
 
 $(eval $(call digest,1_synth,$(VERILOG_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(synth_settings)))
 $(eval $(call digest,2_1_floorplan,$(RESULTS_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(flow_common),$(floorplan_settings),$(RESULTS_DIR)/1_synth.v))
@@ -43,7 +43,7 @@ $(eval $(call digest,2_4_pdn,$(RESULTS_DIR)/2_3_pins.odb flow/pdn.tcl $(flow_com
 $(eval $(call digest,3_1_global_place,$(RESULTS_DIR)/2_4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(flow_common),$(global_place_settings),$(RESULTS_DIR)/2_4_pdn.odb))
 $(eval $(call digest,3_2_place,$(RESULTS_DIR)/3_1_global_place.odb flow/place.tcl flow/report.tcl $(flow_common),$(place_settings),$(RESULTS_DIR)/3_1_global_place.odb))
 $(eval $(call digest,4_1_cts,$(RESULTS_DIR)/3_2_place.odb flow/cts.tcl flow/report.tcl $(flow_common),$(cts_settings),$(RESULTS_DIR)/3_2_place.odb))
-$(eval $(call digest,4_2_cts_repair,$(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/report.tcl $(flow_common),$(cts_repair_settings),$(RESULTS_DIR)/4_1_cts.odb))
+$(eval $(call digest,4_2_cts_repair,$(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/scan_reorder.tcl flow/report.tcl $(flow_common),$(cts_repair_settings),$(RESULTS_DIR)/4_1_cts.odb))
 $(eval $(call digest,5_1_global_route,$(RESULTS_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/report.tcl $(flow_common),$(global_route_settings),$(RESULTS_DIR)/4_2_cts_repair.odb))
 $(eval $(call digest,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb flow/detail_route.tcl $(flow_common),$(route_settings),$(RESULTS_DIR)/5_1_global_route.odb))
 $(eval $(call digest,5_3_fill,$(RESULTS_DIR)/5_2_route.odb flow/fill.tcl $(flow_common),$(fill_settings),$(RESULTS_DIR)/5_2_route.odb))
@@ -111,7 +111,7 @@ TARGET_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 .PHONY: signoff-quick signoff-early signoff-slack targets check-selftest ci
 signoff-quick:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # Sign-off slack and electrical checks on the routed DEF, between layouts.
 signoff-slack: final
