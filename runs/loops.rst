@@ -1,0 +1,191 @@
+One-cycle loops before and after restructuring
+==============================================
+
+Two loops in the block must close in one cycle of core_clk (900 ps) with no
+flop inside them. The queue's select loop reads the counts and occupancy
+flags, picks the base bucket, pops one entry a ready lane and writes the
+counts back. Each lane's merge loop reads its reassembler's run register and
+the merge stage, merges the returning bit and writes the run register back.
+Runs 011 and 012 place the block with the same scripts, first on the RTL of
+commit 044be78, as the queue and ingress were first written, and then on the
+RTL of commit d26d687.
+
+What was restructured
+---------------------
+
+In the first RTL the queue classified each head against the window base in
+the head's own cycle. It subtracted the base from the head's delta, chose
+the target FIFO's count and region count through a multiplexer over every
+lane and bucket, and only then decided between store, spill and wait. That
+decision ends in the same counts that the pop updates, so the store logic
+sat inside the select loop. With the scripts of that time the store path
+had about 1 ps of margin, and 30 ps after the change below.
+
+Commit 81d0ba1 took that work out of the cycle:
+
+- The ingress keeps each held event's window class (late, at the base,
+  beyond the window, bucket) in flops. The next class is worked out against
+  each base that can follow, and the handshake picks one.
+- The queue keeps three flags per lane and bucket (``fifo_room``,
+  ``fifo_empty``, ``region_room``), computed from the next-state counts, so
+  the store decision reads flops instead of the counts.
+- Each port's outcome is worked out as the first and as the second head,
+  and ``head_first`` picks between them at the end.
+- The count and flag updates are split into the part known from flops and
+  this cycle's writes, and the pop makes the last two-way choice.
+
+Commit 2697771 (run 006) then let only the first grant after a reset set the
+window base, which took ``seq_grant_delta`` off the window-class paths. The
+pop path did not change, since it already ran from the registered one-hot
+``bucket_eligible`` and the counts through an AND-OR. The reassembler is
+the same in both commits, so the merge loops differ only by placement.
+
+How the loops are measured
+--------------------------
+
+``flow/loop_report.tcl`` finds each loop by query on the placed database.
+The closing registers are taken by name (the queue's ``fifo_count``,
+``region_count``, the three flags, ``bucket_occupied`` and ``lane_busy`` for
+the select loop, each lane's ``run_*`` registers for its merge loop). A
+loop's cells are those registers plus every cell that lies both in their
+fan-out and in the fan-in of their data pins, with the walk stopped at
+flops and macros. Scan pins are left out. The report gives the worst slack
+at SS from the registers back to themselves, the logic depth of that path,
+the cell count, the bounding box, the box that holds the central 80% of the
+cells in x and y, the centroid and the worst paths into each loop from
+outside it. Both runs took their RTL with ``git archive`` into
+``build/loops/before/rtl`` and ``build/loops/after/rtl``, and
+``VERILOG_FILES`` listed that copy's files with ``mlb_pkg.sv`` first. The
+commands for the second run were:
+
+.. code-block:: text
+
+   make place RESULTS_DIR=build/loops/after/out REPORTS_DIR=build/loops/after/out/reports \
+     LOG_DIR=build/loops/after/out/logs NUM_CORES=4 PNR_CPUS=11-14 VERILOG_FILES="build/loops/after/rtl/mlb_pkg.sv ..."
+   make tcl SCRIPT=flow/loop_report.tcl RESULTS_DIR=build/loops/after/out REPORTS_DIR=build/loops/after/out/reports
+   LOOP_IMAGE=build/loops/after/out/loops_after_full.png make tcl SCRIPT=flow/loop_report.tcl \
+     'PNR_RUN=$(VIEWER_RUN) -gui' RESULTS_DIR=build/loops/after/out REPORTS_DIR=build/loops/after/out/reports
+   convert build/loops/after/out/loops_after_full.png -resize 50% -colors 64 PNG8:doc/images/loops_after.png
+
+The first run used the same commands in ``build/loops/before``.
+
+Results
+-------
+
+All slacks are at SS, placement estimates with ideal clocks. Depth counts
+the cells between the two registers of the worst path. Boxes and centroids
+are in um from the die origin, and the core runs from (2.2, 2.2) to about
+(140, 195).
+
+============ === ======== ===== ===== ================================ ==============
+Loop         Run Slack ps Depth Cells Bounding box                     Centroid
+============ === ======== ===== ===== ================================ ==============
+select       011 93.0     23    1300  (4.2, 47.5) to (96.1, 151.2)     (21.5, 122.5)
+select       012 166.1    12    1285  (2.3, 38.3) to (68.0, 122.8)     (11.3, 67.2)
+merge lane 0 011 250.8    10    628   (88.6, 104.0) to (101.4, 156.9)  (94.3, 115.9)
+merge lane 0 012 235.4    12    622   (65.1, 133.7) to (87.4, 167.7)   (76.4, 140.9)
+merge lane 1 011 245.0    11    642   (76.6, 23.8) to (132.9, 170.1)   (122.3, 41.3)
+merge lane 1 012 198.4    10    629   (103.0, 26.5) to (128.1, 154.2)  (119.6, 44.4)
+merge lane 2 011 256.0    11    616   (69.6, 126.6) to (102.7, 182.5)  (91.4, 133.9)
+merge lane 2 012 350.2    11    663   (78.0, 120.7) to (97.7, 176.3)   (91.3, 134.7)
+merge lane 3 011 269.6    11    648   (113.7, 98.3) to (124.4, 166.1)  (118.3, 112.8)
+merge lane 3 012 274.0    12    663   (101.7, 110.2) to (128.2, 173.9) (120.0, 122.1)
+merge lane 4 011 230.9    11    620   (71.7, 157.1) to (102.1, 187.1)  (95.5, 167.8)
+merge lane 4 012 286.9    10    627   (89.4, 156.9) to (101.7, 188.2)  (95.9, 169.4)
+============ === ======== ===== ===== ================================ ==============
+
+The select loop gained 73 ps and lost half its depth. Its worst path in run
+011 ran from a count through the target-count multiplexer of the store
+decision into ``bucket_occupied``, and in run 012 it runs through the pop
+alone. The loop now holds 60 more registers (the flags) and 75 fewer gates.
+The paths that feed the select loop from outside moved as well:
+
+========================================== ================== ==================
+Path into the select loop's registers      Run 011            Run 012
+========================================== ================== ==================
+store, from the ingress and sequencer port 52.6 ps, depth 27  113.9 ps, depth 17
+lane_ready and ``blocked``                 167.9 ps, depth 10 137.7 ps, depth 12
+whole block, WNS at SS                     44.7 ps            15.2 ps
+hold at FF, not repaired at placement      -6.9 ps            -7.7 ps
+placed cells                               80,647             81,917
+========================================== ================== ==================
+
+The store path now has twice the margin, but the block's worst path moved
+into the ingress, where the registered window class takes the done
+handshake from its pin (``seq_done_ready`` into ``ingress.head_window``,
+15.2 ps), as in run 006. With the current scripts the first RTL's store
+path shows 52.6 ps rather than the 1 ps seen when it was written. The merge loops kept 198 ps or more in both runs. With identical RTL
+their slack still moved by up to 94 ps between the runs (lane 2), which
+shows how much placement alone changes these figures.
+
+Report lines of run 012:
+
+.. code-block:: text
+
+   overflow macro (8.2 82.1) (16.6 115.7)
+   select   cells  1285  registers  169  centroid (11.3 67.2)  spread 8.7 um
+   select   box (2.3 38.3) (68.0 122.8)  central (4.3 56.3) (16.3 76.8)
+   select   loop  slack   166.1 ps  depth 12  queue.fifo_count[32]$_SDFF_PP0_/QN -> queue.fifo_count[35]$_SDFF_PP0_/D
+   select   entry slack   137.7 ps  depth 12  lane[3].expander.read_valid$_SDFF_PP0_/QN -> queue.fifo_count[29]$_SDFF_PP0_/D
+   select   store slack   113.9 ps  depth 17  ingress.head_window[6]$_DFFE_PP_/QN -> queue.bucket_occupied[1]$_SDFF_PP0_/D
+   merge_1  cells   629  registers  138  centroid (119.6 44.4)  spread 16.7 um
+   merge_1  box (103.0 26.5) (128.1 154.2)  central (115.9 28.5) (124.7 44.1)
+   merge_1  loop  slack   198.4 ps  depth 10  lane[1].reassembler.run_slot[2]$_DFFE_PP_/QN -> lane[1].reassembler.run_orig[56]$_DFFE_PP_/D
+
+Placement
+---------
+
+In the pictures the select loop is green and the five merge loops are
+yellow.
+
+.. image:: ../doc/images/loops_before.png
+   :alt: Run 011, loop cells on the placed block
+
+.. image:: ../doc/images/loops_after.png
+   :alt: Run 012, loop cells on the placed block
+
+The loops do not sit where the specification puts them (section Floorplan,
+control cluster and bands):
+
+- The select loop stays in one compact group on the west edge (mean
+  distance from its centroid 12.5 um in run 011 and 8.7 um in run 012), but
+  not at mid-height beside the overflow macro (y 82.1 to 115.7). Its central
+  box lies just north of the macro in run 011 (y 117 to 131) and 5 to 26 um
+  south of it in run 012 (y 56 to 77). Its outermost cells reach x = 96 um
+  (run 011) and 68 um (run 012) in the bands.
+- The registers behind lane_ready (``popped_valid``, ``read_valid`` and the
+  mask FIFO count) stay in the expanders in the bands, up to about 120 um
+  from the select loop, and ``crossbar.blocked`` stands in the east column
+  near x = 115 um. The specification (section Timing budget at SS) has
+  these inputs held in flops inside the control cluster. In the RTL
+  lane_ready is formed from the expander's own registers, and this path is
+  now the select loop's tightest input (137.7 ps).
+- The merge loops of lanes 2 and 4 sit beside the pin sides of their
+  shadows. Those of lanes 1 and 3 sit east of their shadows, behind the
+  macro's back and toward the crossbar column (x 116 to 125), so the read
+  data goes around the macro. Lane 0's merge loop sits in the middle band
+  in both runs, with its centroid 75 um (run 011) and 100 um (run 012)
+  north of the centre of its own shadow (y 23.8 to 57.4).
+
+Nothing in the flow holds these cells. Global placement places them freely
+around the macros, which is why the select loop moved by about 55 um
+between two runs. We suggest a placement region, or at least a cluster, made by query
+before global placement in the same way as the macros: one for the select
+loop's registers and cells beside the overflow macro at mid-height, which
+would also keep room for the stepping B cells, and one for each reassembler
+between its band's shadows. The flow has not been changed.
+
+Not checked
+-----------
+
+- All figures are placement estimates with ideal clocks. Clock skew,
+  routed parasitics and hold have not been looked at for the loops.
+- The shadow read data enters the merge loop from a macro whose Liberty
+  view is typical only, with the 10% derate of the constraints in place of
+  a slow view. Every path from the shadows is therefore an estimate.
+- Each RTL was placed once. The merge loops, whose RTL did not change,
+  moved by up to 94 ps and by tens of um between the runs, so one pair of
+  runs cannot separate the restructuring from placement variation in the
+  select loop's slack. Its depth (23 to 12) depends far less on placement.
+- Only the slow corner and the func mode were reported, and neither RTL
+  went beyond placement for this record.
