@@ -1,0 +1,85 @@
+# GATE-LEVEL SIMULATION
+# Cell models come from the slow-corner Liberty files, because the kit ships
+# Verilog for RVT cells only and the netlists use LVT and SLVT. Clock gates
+# get no model here, and checks/gate_sim.sh copies the project's own.
+CHECK_DIR := build/checks
+CELL_MODELS := $(CHECK_DIR)/cell_models.v
+CELL_MODELER := gatesyn models
+
+# The library list is set after this file is read, so it is named in the
+# recipe and not as a prerequisite.
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	$(CELL_MODELER) $(addprefix --lib ,$(filter-out $(ADDITIONAL_LIBS),$(SLOW_LIB_FILES))) -o $@ \
+	  > $(CHECK_DIR)/cell_models.log 2>&1 || { tail -n 5 $(CHECK_DIR)/cell_models.log; exit 1; }
+
+GATE_SIM := poppy sim --timescale 1ns/1ps -nospecify --threads 4 --cache $(CHECK_DIR)/poppy-cache
+SCAN_SHIFT_ENV = SIMULATOR='$(GATE_SIM) --top scan_shift_tb' CELL_MODELS=$(CELL_MODELS)
+XPROP_ENV = SIMULATOR='$(GATE_SIM) --top xprop_tb' CELL_MODELS=$(CELL_MODELS)
+
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so each run works in the resolved build folder with its inputs in
+# in/ one level below.
+EQUIV := eqcheck
+EQUIV_REF := gatesyn ref
+EQUIV_ROOT = $(realpath build)/equiv
+EQUIV_BUDGET_S := 1800
+EQUIV_THREADS := 4
+
+# Both clocks are listed, so the pulse guard is off and crossings go
+# unchecked. Out-of-range reads in the RTL are x, which any value may meet.
+# Registers cannot be paired by name because the reference names them
+# anonymously, so they are matched from a reset of both domains. The resets
+# pass two synchronizer stages, hence four cycles.
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+define equiv_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN_NAME)'
+verilog_design2_top: '$(DESIGN_NAME)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]
+mode: replace
+golden_x: dont_care
+reset: {core_rst_n: 0, reg_rst_n: 0}
+reset_cycles: 4
+coarse_cells: true
+clock: ['core_clk', 'reg_clk']
+control_rule: off
+$(1)
+budget_wall_s: $(EQUIV_BUDGET_S)
+threads: $(EQUIV_THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export equiv_final_job = $(call equiv_job,constants: {scan_en: 0})
+export equiv_synth_job = $(call equiv_job,)
+
+# equiv_run NAME NETLIST REF_OPTIONS FILTER: reference from the RTL, job
+# file, netlist copy and the check itself. Only exit 0 passes.
+define equiv_run
+@rm -rf $(EQUIV_ROOT)/$(1) && mkdir -p $(EQUIV_ROOT)/$(1)/in
+$(EQUIV_REF) --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) $(3) \
+  -o $(EQUIV_ROOT)/$(1)/in/ref.v --findings $(EQUIV_ROOT)/$(1)/in/ref.findings $(VERILOG_FILES) \
+  > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 || { tail -n 5 $(EQUIV_ROOT)/$(1)/ref.log; exit 1; }
+@printf '%s\n' "$$equiv_$(1)_job" > $(EQUIV_ROOT)/$(1)/job.yaml
+$(4) < $(2) > $(EQUIV_ROOT)/$(1)/in/net.v
+@cd $(EQUIV_ROOT)/$(1) && start=$$(date +%s) && \
+  { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; } ; \
+  grep -E 'Verdict|diagnosis' run.log | sed 's/^.*\] //'; \
+  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(EQUIV_ROOT)/$(1)/run.log"; \
+  exit $$status
+endef
+
+# The routed netlist drives scan_out from the chains, which the RTL ties
+# low, so the port is taken off the reference and off a copy of the netlist.
+DROP_SCAN_OUT := perl -0777 -pe 's{\A(.*?module\s+\w+\s*\()(.*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+  $$head . join(",\n    ", grep { $$_ ne "scan_out" } map { s/^\s+|\s+$$//gr } split /,/, $$ports) . $$tail}se; \
+  s/^\s*output\s+\[15:0\]\s+scan_out;/ wire [15:0] scan_out;/m'
+
+EQUIV_FINAL_RUN = $(call equiv_run,final,$(RESULTS_DIR)/6_final.v,--remove-port scan_out,$(DROP_SCAN_OUT))
+EQUIV_SYNTH_RUN = $(call equiv_run,synth,$(RESULTS_DIR)/1_synth.v,,cat)
