@@ -18,7 +18,7 @@ synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_4_pdn.odb
 place: $(RESULTS_DIR)/3_2_place.odb
 cts: $(RESULTS_DIR)/4_2_cts_repair.odb
-route: $(RESULTS_DIR)/5_3_fill.odb
+route: $(RESULTS_DIR)/5_4_fill.odb
 final: $(RESULTS_DIR)/6_final.def
 gds: $(RESULTS_DIR)/6_final.gds
 flow: gds image
@@ -46,8 +46,9 @@ $(eval $(call digest,4_1_cts,$(RESULTS_DIR)/3_2_place.odb flow/cts.tcl flow/repo
 $(eval $(call digest,4_2_cts_repair,$(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/scan_reorder.tcl flow/report.tcl $(flow_common),$(cts_repair_settings),$(RESULTS_DIR)/4_1_cts.odb))
 $(eval $(call digest,5_1_global_route,$(RESULTS_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/report.tcl $(flow_common),$(global_route_settings),$(RESULTS_DIR)/4_2_cts_repair.odb))
 $(eval $(call digest,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb flow/detail_route.tcl $(flow_common),$(route_settings),$(RESULTS_DIR)/5_1_global_route.odb))
-$(eval $(call digest,5_3_fill,$(RESULTS_DIR)/5_2_route.odb flow/fill.tcl $(flow_common),$(fill_settings),$(RESULTS_DIR)/5_2_route.odb))
-$(eval $(call digest,6_final,$(RESULTS_DIR)/5_3_fill.odb flow/final.tcl flow/report.tcl $(flow_common),$(final_settings),$(RESULTS_DIR)/5_3_fill.odb))
+$(eval $(call digest,5_3_eco,$(RESULTS_DIR)/5_2_route.odb flow/hold_eco.tcl $(flow_common),$(eco_settings),$(RESULTS_DIR)/5_2_route.odb))
+$(eval $(call digest,5_4_fill,$(RESULTS_DIR)/5_3_eco.odb flow/fill.tcl $(flow_common),$(fill_settings),$(RESULTS_DIR)/5_3_eco.odb))
+$(eval $(call digest,6_final,$(RESULTS_DIR)/5_4_fill.odb flow/final.tcl flow/report.tcl $(flow_common),$(final_settings),$(RESULTS_DIR)/5_4_fill.odb))
 
 $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.digest
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
@@ -73,8 +74,10 @@ $(RESULTS_DIR)/5_1_global_route.odb: $(RESULTS_DIR)/5_1_global_route.digest
 	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_global_route.log
 $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_route.digest
 	$(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
-$(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/5_3_fill.digest
-	$(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOG_DIR)/5_3_fill.log
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_3_eco.digest
+	$(PNR_RUN) flow/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+$(RESULTS_DIR)/5_4_fill.odb: $(RESULTS_DIR)/5_4_fill.digest
+	$(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOG_DIR)/5_4_fill.log
 $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.digest
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 
@@ -128,3 +131,24 @@ targets: place
 check-selftest:
 	bash tests/check_targets_selftest.sh
 	bash tests/check_flow_slack_selftest.sh
+
+# OWN GATE-LEVEL CHECKS
+.PHONY: scan-shift xprop equiv equiv-synth scan-shift-selftest xprop-selftest
+scan-shift: $(CELL_MODELS)
+	$(SCAN_SHIFT_ENV) bash checks/scan_shift.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/scan_chains.txt
+
+xprop: $(CELL_MODELS)
+	$(XPROP_ENV) bash checks/xprop.sh $(RESULTS_DIR)/1_synth.v $(CHECK_DIR)/xprop_synth
+	$(XPROP_ENV) bash checks/xprop.sh $(RESULTS_DIR)/6_final.v $(CHECK_DIR)/xprop_final
+
+scan-shift-selftest: $(CELL_MODELS)
+	$(SCAN_SHIFT_ENV) bash tests/scan_shift_selftest.sh
+
+xprop-selftest: $(CELL_MODELS)
+	$(XPROP_ENV) bash tests/xprop_selftest.sh
+
+equiv: equiv-synth
+	$(EQUIV_FINAL_RUN)
+
+equiv-synth:
+	$(EQUIV_SYNTH_RUN)
