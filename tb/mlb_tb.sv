@@ -383,6 +383,9 @@ module mlb_tb;
   int          return_counter;
   bit          gate_in_probe [PORTS];
   logic [24:0] gate_in_probe_event [PORTS];
+  int          overrun_left [PORTS];      // events to send without a credit
+  logic [24:0] overrun_event [PORTS];
+  longint      last_in_credit_cycle [PORTS];
 
   // RETURN EXPECTATION
   return_bit_t ret_events [MAX_LANES][SLOTS][$];
@@ -514,9 +517,13 @@ module mlb_tb;
     return {net_base_known, 7'(slot), 4'(lane)};
   endfunction
 
-  // Gate nets of one entry never overlap another's, and base plus index carries into bit 8.
+  // Bases cover all 24 bits, and base plus index crosses a multiple of 64 in most wide entries. Bits
+  // [23:8] come from an odd multiplier whose inverse is far above any entry count, so no entry's upper
+  // part [23:6] is another's plus one and the carry into it never reaches a neighbour's nets.
   function automatic logic [23:0] gate_base(int lane, int slot);
-    return 24'(lane * 24'h100000 + slot * 24'h100 + 24'hE0);
+    int entry;
+    entry = lane * SLOTS + slot;
+    return {16'(entry * 16'h9E37 + 16'h03A5), 2'(entry), 6'(entry * 23 + 40)};
   endfunction
 
   function automatic logic [63:0] map_value(logic [23:0] gate_net_base, int width, int port);
@@ -1090,6 +1097,7 @@ module mlb_tb;
           fail($sformatf("gate_in%0d_credit before the first grant after the core reset", p));
         in_credits[p]++;
         credits_received[p]++;
+        last_in_credit_cycle[p] = cycle;
         if (in_credits[p] > INBOUND_DEPTH)
           fail($sformatf("gate_in%0d_credit: %0d credits held against %0d buffer entries", p, in_credits[p], INBOUND_DEPTH));
       end
@@ -1181,6 +1189,13 @@ module mlb_tb;
         gate_in_valid[p] = 1'b1;
         gate_in_event[p] = gate_in_probe_event[p];
         gate_in_probe[p] = 1'b0;
+      end else if (traffic_checks && overrun_left[p] > 0 && in_credits[p] == 0 && cycle > last_in_credit_cycle[p] + 8) begin
+        // With every credit spent and none owed for a while, the buffer is full and the event must be dropped.
+        overrun_left[p]--;
+        gate_in_event[p] = overrun_event[p];
+        expect_drop_return++;
+        gate_in_valid[p] = 1'b1;
+        last_return_cycle = cycle;
       end else if (traffic_checks && returns[p].size() > 0 && int'(returns[p][0].due) <= int'(cycle) && in_credits[p] > 0) begin
         item = returns[p].pop_front();
         in_credits[p]--;
@@ -1372,11 +1387,15 @@ module mlb_tb;
       fail($sformatf("register %h reads %h, expected %h", addr, value, expected_read(addr)));
   endtask
 
-  task automatic load_map(int lane, int slot, int width, int port);
+  task automatic load_map_base(int lane, int slot, logic [23:0] gate_net_base, int width, int port);
     logic [63:0] entry;
-    entry = map_value(gate_base(lane, slot), width, port);
+    entry = map_value(gate_net_base, width, port);
     reg_write_word(map_address(lane, slot), entry[31:0]);
     reg_write_word(map_address(lane, slot) + 16'd4, entry[63:32]);
+  endtask
+
+  task automatic load_map(int lane, int slot, int width, int port);
+    load_map_base(lane, slot, gate_base(lane, slot), width, port);
   endtask
 
   task automatic bring_up();
@@ -1875,6 +1894,34 @@ module mlb_tb;
       grant_limit = later;
       wait_done(later);
     end
+
+    // Both ports fill the regions of every lane in three buckets, then again with the lanes swapped
+    // between the ports and the window moved on by one bucket. A lane's words take six slots of its
+    // own, in another order in each bucket, so a spill that misses its side array row, or lands on
+    // another, brings back a wrong slot.
+    for (int l = 0; l < lanes; l++)
+      for (int n = 0; n < 6; n++)
+        load_map(l, 64 + 8 * l + n, 64, (l + n) % PORTS);
+    for (int round = 0; round < 2; round++) begin
+      int open;
+      open = (round == 0) ? 904 : 909;
+      sent_hold = 1'b0;
+      grant_limit = open - 1;
+      wait_done(open - 1);
+      sent_hold = 1'b1;
+      grant_limit = open;
+      wait_grant(open);
+      for (int delta = open + 1; delta <= open + 3; delta++)
+        for (int n = 0; n < 6; n++)
+          for (int l = 0; l < lanes; l++)
+            send_word((l + round) % 2, l, 64 + 8 * l + (n + delta) % 6, random64(), delta, 0);
+      while (!engines_empty())
+        @(posedge core_clk);
+      wait_cycles(6);
+      sent_hold = 1'b0;
+      grant_limit = open + 3;
+      wait_done(open + 3);
+    end
     final_checks();
     check_counts(0, 0, 0, 0);
   endtask
@@ -1990,6 +2037,22 @@ module mlb_tb;
         send_word(k % 2, lane, 12 + lane, plan[lane], 1200 + d, chance(80) ? 0 : 1);
       end
     wait_done(1202);
+
+    // Every port in turn takes all lanes, each lane on two fresh slots whose gate net bases have
+    // complementary upper parts, so every bit of the upper part goes out at both values from every
+    // lane on every port.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < lanes; l++) begin
+        load_map(l, 16 * p + l, 16 + 6 * l, p);
+        load_map_base(l, 16 * p + 8 + l, gate_base(l, 16 * p + l) ^ 24'hFFFFC0, 64 - 6 * l, p);
+      end
+      grant_limit = 1203 + p;
+      for (int k = 0; k < 4 * lanes; k++) begin
+        lane = k % lanes;
+        send_word(k % 2, lane, 16 * p + 8 * ((k / lanes) % 2) + lane, random64(), 1203 + p, 0);
+      end
+      wait_done(1203 + p);
+    end
     final_checks();
     check_counts(0, 0, 0, 0);
   endtask
@@ -2065,6 +2128,20 @@ module mlb_tb;
       for (int n = 0; n < 12; n++)
         send_return(p, random_range(0, lanes - 1), 40 + p, random_range(0, 63), chance(50), cycle, 0);
     wait_cycles(200);
+
+    // The gate array overruns every full buffer twice. The dropped events carry good tags on a slot
+    // of their own, so one that was written in would show as a word event or push out a buffered one.
+    for (int p = 0; p < PORTS; p++) begin
+      overrun_left[p] = 2;
+      overrun_event[p] = {1'b1, 5'd0, 2'(granted), 4'(p % lanes), 7'(60 + p), 6'd63};
+    end
+    start = cycle;
+    while (overrun_left.sum() > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 400)
+        fail("bench: the inbound buffers never filled for the overrun");
+    end
+    reg_expect(16'h0050);
     consumer_percent = 50;
     wait_cycles(100);
     consumer_percent = 100;
@@ -2072,7 +2149,7 @@ module mlb_tb;
     sent_hold = 1'b0;
     wait_done(77);
     final_checks();
-    check_counts(0, 0, 0, 0);
+    check_counts(0, 0, 0, 2 * PORTS);
   endtask
 
   // RUN: CORE RESET ALONE IN MID-TRAFFIC
@@ -2328,6 +2405,9 @@ module mlb_tb;
       gate_in_event[p] = '0;
       gate_in_probe[p] = 1'b0;
       gate_in_probe_event[p] = '0;
+      overrun_left[p] = 0;
+      overrun_event[p] = '0;
+      last_in_credit_cycle[p] = 0;
     end
     reg_req = 1'b0;
     reg_write = 1'b0;
