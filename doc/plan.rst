@@ -189,10 +189,13 @@ The queue checks an offered head in the head's cycle, in this order.
      event when it is taken.
    * ``4 <= off < 2^15``: the event is beyond the window. It has no target and
      waits in its head.
-   * While seq_done_valid is high, a head with ``off = 0`` or a late head has
-     no target and waits. After the done handshake it is late against the new
-     base. This keeps an event that breaks the engines' seq_sent promise out of
-     a bucket that is about to take the stamp base+4.
+   * While seq_done_valid is high, a head with ``off = 0`` or a late head is
+     late against the delta after the granted one. Its target is bucket
+     (granted+1)[1:0], and LATE_WORD counts it when it is taken. Such an event
+     breaks the engines' seq_sent promise. Storing it at once keeps it out of a
+     bucket that is about to take the stamp base+4, and keeps it ahead of any
+     later event of the same net on the other port, which waiting at the port
+     would not.
 #. Storage in the target lane and bucket, by the rules of the next section.
 
 Order between the ports
@@ -1083,7 +1086,7 @@ leaves each lane's readiness and the crossbar stall as free choices of a pop in
 every cycle. It settled four rules that are stated above: the acceptance
 order between the ports with its count, that only an event with a target in
 the same lane and bucket holds back the other port, that a head at or before
-the base waits while done is pending, and that a refill needs room in its
+the base goes into the bucket after the granted delta while done is pending, and that a refill needs room in its
 FIFO. It carries the earlier forms of these rules as switches, and each trace
 that it finds against one of them becomes a case in the same_net, window or
 overflow run.
