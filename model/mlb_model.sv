@@ -459,9 +459,14 @@ module mlb_model #(
         result.bucket = result.late ? base[1:0] : held.delta[1:0];
         result.target = result.late || offset < 16'd4;
 
-        // With done pending, the base bucket is about to take the stamp base+4, so an event for the base
-        // or before it waits and goes in as late after the done handshake.
-        if (done_valid && (result.late || offset == 16'd0)) result.target = 1'b0;
+        // With done pending, the base bucket is about to take the stamp base+4. An event for the base or
+        // before it goes in at once as late against granted+1, so that it stays ahead of a later event of
+        // the same net on the other port.
+        if (done_valid && (result.late || offset == 16'd0)) begin
+          result.late = 1'b1;
+          result.bucket = 2'(granted + 16'd1);
+          result.target = 1'b1;
+        end
       end
     end
     return result;
