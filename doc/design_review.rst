@@ -9,7 +9,7 @@ could show.
 
 Rows 1 to 14 restate the findings of the architecture review
 (*Canvasback-MLB design review of the architecture plan*, section Findings), in
-its order. Rows 15 to 20 are the cases of a second review of the revised plan, and rows 21 to 32 those of a third review of the specification after it took those fixes.
+its order. Rows 15 to 20 are the cases of a second review of the revised plan, rows 21 to 32 those of a third review of the specification after it took those fixes, and rows 33 and 34 come from the protocol models.
 Every fix is in the specification.
 
 .. list-table::
@@ -271,6 +271,23 @@ Every fix is in the specification.
      - The reg_clk flops get a chain of their own, so no chain crosses
        domains. Chain lengths are balanced over the other fifteen.
      - scan stitching (not built yet)
+   * - 33
+     - Found by the queue's protocol model: while done(G) was pending, an
+       event stamped G on one port waited at its port, and a later event of
+       the same net stamped G+1 on the other port was stored first, so the net
+       ended at the older value. It needs engines that break the seq_sent
+       promise.
+     - low
+     - While done is pending, an event at or before the base is stored at once
+       as late, in the bucket of the delta after the granted one.
+     - protocol model (queue), window
+   * - 34
+     - Found by the message model: a gate array that returns credits only at
+       the end of a delta, or that keeps its outbound buffer or credits across
+       a link reset, deadlocks the port or overruns the buffer.
+     - medium
+     - No logic change. The interface states both duties of the gate array.
+     - protocol model (messages)
 
 The architecture review's smaller points are fixed as well: a register map
 access takes the map port only in a cycle with no map read due, the flow takes

@@ -324,6 +324,13 @@ is shown, against the credit it has given.
 * Groups from different lanes interleave on a port in round-robin order. The
   groups of one lane leave in order, even when its words go to different
   ports.
+* The gate array must take bit events and return their credits as they
+  arrive, not at the end of a delta. A gate array that holds its credits until
+  done can deadlock the port, since done waits for every event of the delta to
+  leave.
+* A core reset is the link reset. The gate array's side clears its outbound
+  buffer, the credits in flight in both directions and its inbound credits
+  with it. The protocol model shows both duties to be needed.
 
 Inbound bit events and credits
 ------------------------------
