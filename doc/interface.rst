@@ -652,7 +652,8 @@ Where requests meet
      - Taken into the oldest open bucket and counted in LATE_WORD. Its bits are
        sent with that bucket's delta, against the held value like any word.
    * - An event stamped at or before the base while seq_done_valid is high
-     - Waits in its head until the done handshake, then goes in as late.
+     - Taken at once as late, into the bucket of the delta after the granted
+       one, and counted in LATE_WORD. Its bits leave after the next grant.
    * - An event beyond the window (four or more deltas after the base)
      - Waits in its head, so its port stops after one more event. It holds
        back nothing on the other port and is taken once the base has moved far

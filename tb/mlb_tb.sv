@@ -260,7 +260,14 @@ module mlb_tb;
     logic [63:0] value;
     logic [31:0] delta;                 // absolute delta, the port carries bits [15:0]
     logic [15:0] gap;                   // idle cycles before the word is offered
+    logic [31:0] start;                 // first core cycle in which it may be offered
   } offer_t;
+
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [5:0]  index;
+    logic        value;
+  } seen_t;
 
   typedef struct packed {
     logic [63:0] value;
@@ -359,6 +366,9 @@ module mlb_tb;
   bit_event_t  expected [MAX_LANES][SLOTS][$];
   int          net_owner [int];
   int          events_seen;
+  logic [63:0] seen_word [MAX_LANES][SLOTS];        // rebuilt from the bit events at the gate array
+  seen_t       seen_trail [MAX_LANES][SLOTS][$];
+  longint      taken_log [2][$];
   longint      last_group_cycle;
   longint      last_return_cycle;
   longint      last_word_out_cycle;
@@ -418,6 +428,8 @@ module mlb_tb;
   int          done_count;
   int          done_ready_percent;
   bit          sent_hold;
+  bit          sent_force;                // seq_sent high whatever the engines still hold
+  longint      done_cycle;
   bit          sent_through_grant;
   bit          sent_history [4];
   bit          previous_done_valid;
@@ -649,6 +661,8 @@ module mlb_tb;
         fresh_out[l][s] = 1'b1;
         pending[l][s].delete();
         expected[l][s].delete();
+        seen_word[l][s] = '0;
+        seen_trail[l][s].delete();
         map_known[l][s] = '0;
         ret_events[l][s].delete();
         ret_state[l][s] = '0;
@@ -744,7 +758,7 @@ module mlb_tb;
   endfunction
 
   // An event is placed in the cycle after its handshake, against the base of that cycle. One stamped at
-  // or before the base while done is pending waits for the done handshake and then goes in as late.
+  // or before the base while done is pending goes in at once, late against the delta after the granted one.
   function automatic void place_accepted();
     accepted_t accepted;
     logic [23:0] net;
@@ -852,6 +866,7 @@ module mlb_tb;
     int slot;
     bit_event_t bit_event;
     logic [31:0] group_word;
+    logic [23:0] offset;
     valid = dut_gate_out_valid[port];
     if (valid === 4'b0000 || !traffic_checks)
       return;
@@ -876,6 +891,11 @@ module mlb_tb;
         fail($sformatf("gate_out%0d slot %0d: bit event %h for lane %0d slot %0d, but no word for it is due",
                        port, j, bit_bits, lane, slot));
       bit_event = expected[lane][slot].pop_front();
+      offset = bit_bits[23:0] - map_known[lane][slot][23:0];
+      if (offset < 24'd64) begin
+        seen_word[lane][slot][offset[5:0]] = bit_bits[24];
+        seen_trail[lane][slot].push_back({32'(cycle), offset[5:0], bit_bits[24]});
+      end
       if (bit_event.net != bit_bits[23:0] || bit_event.value != bit_bits[24] || int'(bit_event.port) != port)
         fail($sformatf("gate_out%0d slot %0d: bit event net %h value %0d, expected net %h value %0d on port %0d (lane %0d slot %0d)",
                        port, j, bit_bits[23:0], bit_bits[24], bit_event.net, bit_event.value, bit_event.port, lane, slot));
@@ -905,6 +925,8 @@ module mlb_tb;
     if (outstanding[port] > credit_limit_known[port])
       fail($sformatf("gate_out%0d: %0d events outstanding against a credit limit of %0d",
                      port, outstanding[port], credit_limit_known[port]));
+    // Credits go back as the events arrive and never wait for done, because one delta can carry more
+    // events for a port than its limit.
     for (int j = 0; j < count; j++)
       credit_due[port].push_back(cycle + longint'(random_range(credit_delay_min, credit_delay_max)));
   endfunction
@@ -979,6 +1001,8 @@ module mlb_tb;
   endfunction
 
   // CORE RESET
+  // The link reset also clears the gate array's side: credits on the wire in both directions, its
+  // outbound events and returns here, its counts when the reset is released.
   function automatic void enter_core_reset();
     traffic_checks = 1'b0;
     measure_on = 1'b0;
@@ -1133,7 +1157,7 @@ module mlb_tb;
     if (seq_grant_valid && sent_through_grant)
       seq_sent = grant_seen && engines_finished(next_grant) && !sent_hold;
     else
-      seq_sent = grant_seen && !seq_grant_valid && engines_finished(granted) && !sent_hold;
+      seq_sent = grant_seen && !seq_grant_valid && ((engines_finished(granted) && !sent_hold) || sent_force);
     if (idle_check_on && traffic_checks && grant_seen && !grant_open && returns_drained() && !idle_seen)
       idle_wait++;
     else
@@ -1150,12 +1174,12 @@ module mlb_tb;
         offer_wait[p] = 0;
       end
       if (!word_in_valid[p] && offers[p].size() > 0 && core_rst_n === 1'b1) begin
-        if (offer_wait[p] >= int'(offers[p][0].gap)) begin
+        if (offer_wait[p] >= int'(offers[p][0].gap) && cycle >= longint'(offers[p][0].start)) begin
           word_in_valid[p] = 1'b1;
           word_in_net[p] = offers[p][0].net;
           word_in_value[p] = offers[p][0].value;
           word_in_delta[p] = offers[p][0].delta[15:0];
-        end else
+        end else if (offer_wait[p] < int'(offers[p][0].gap))
           offer_wait[p]++;
       end
     end
@@ -1229,6 +1253,7 @@ module mlb_tb;
       if (traffic_checks && word_in_valid[p] && dut_word_in_ready[p] === 1'b1) begin
         accepted_last[p] = 1'b1;
         accepted_count[p]++;
+        taken_log[p].push_back(cycle);
         if (!grant_seen || int'(offers[p][0].delta) <= granted)
           last_due_accept_cycle = cycle;
         record_accept(p, offers[p][0]);
@@ -1258,6 +1283,7 @@ module mlb_tb;
       grant_open = 1'b0;
       base = granted + 1;
       last_done = granted;
+      done_cycle = cycle;
       done_count++;
     end
     previous_done_valid = traffic_checks && dut_seq_done_valid === 1'b1;
@@ -1414,6 +1440,17 @@ module mlb_tb;
     offer.value = value;
     offer.delta = 32'(delta);
     offer.gap = 16'(gap);
+    offer.start = '0;
+    offers[port].push_back(offer);
+  endfunction
+
+  function automatic void send_word_at(int port, int lane, int slot, logic [63:0] value, int delta, longint at);
+    offer_t offer;
+    offer.net = word_net(lane, slot);
+    offer.value = value;
+    offer.delta = 32'(delta);
+    offer.gap = '0;
+    offer.start = 32'(at);
     offers[port].push_back(offer);
   endfunction
 
@@ -1423,6 +1460,7 @@ module mlb_tb;
     offer.value = value;
     offer.delta = 32'(delta);
     offer.gap = '0;
+    offer.start = '0;
     offers[port].push_back(offer);
   endfunction
 
@@ -1539,6 +1577,67 @@ module mlb_tb;
   function automatic void expect_emitted_count(int lane, int slot, int count);
     if (emitted_count(lane, slot) != count)
       fail($sformatf("lane %0d slot %0d: %0d word events, expected %0d", lane, slot, emitted_count(lane, slot), count));
+  endfunction
+
+  // CASES TIMED TO THE CYCLE
+  task automatic wait_until(longint at);
+    while (cycle < at)
+      @(posedge core_clk);
+  endtask
+
+  // Runs the deltas before this one empty, then holds seq_sent low after its grant. grant_cycle is
+  // then the case's cycle 0.
+  task automatic open_delta(int delta);
+    sent_hold = 1'b0;
+    grant_limit = delta - 1;
+    wait_done(delta - 1);
+    sent_hold = 1'b1;
+    grant_limit = delta;
+    wait_grant(delta);
+    for (int p = 0; p < 2; p++)
+      taken_log[p].delete();
+  endtask
+
+  function automatic void release_sent();
+    sent_hold = 1'b0;
+    sent_force = 1'b0;
+  endfunction
+
+  function automatic void expect_taken(string name, int port, int nth, longint at);
+    if (taken_log[port].size() <= nth)
+      fail($sformatf("%s: word_in%0d took %0d words, expected a word %0d in cycle %0d", name, port,
+                     taken_log[port].size(), nth, at));
+    else if (taken_log[port][nth] != at)
+      fail($sformatf("%s: word_in%0d took word %0d in cycle %0d, expected %0d", name, port, nth, taken_log[port][nth], at));
+  endfunction
+
+  // Every bit event of the net since its trail was cleared must lie strictly between the two cycles.
+  function automatic void expect_trail_within(string name, int lane, int slot, longint opened, longint closed);
+    if (seen_trail[lane][slot].size() == 0)
+      fail($sformatf("%s: no bit event of lane %0d slot %0d", name, lane, slot));
+    for (int k = 0; k < seen_trail[lane][slot].size(); k++)
+      if (longint'(seen_trail[lane][slot][k].cycle) <= opened || longint'(seen_trail[lane][slot][k].cycle) >= closed)
+        fail($sformatf("%s: bit event of lane %0d slot %0d in cycle %0d, outside cycles %0d to %0d", name, lane, slot,
+                       seen_trail[lane][slot][k].cycle, opened + 1, closed - 1));
+  endfunction
+
+  // back counts from the newest bit event of the net, 0 being the last
+  function automatic void expect_last_bit(string name, int lane, int slot, int back, int index, bit value);
+    seen_t seen;
+    if (seen_trail[lane][slot].size() <= back) begin
+      fail($sformatf("%s: lane %0d slot %0d has only %0d bit events", name, lane, slot, seen_trail[lane][slot].size()));
+      return;
+    end
+    seen = seen_trail[lane][slot][seen_trail[lane][slot].size() - 1 - back];
+    if (int'(seen.index) != index || seen.value != value)
+      fail($sformatf("%s: bit event %0d from the end of lane %0d slot %0d sets bit %0d to %0d, expected bit %0d to %0d",
+                     name, back, lane, slot, seen.index, seen.value, index, value));
+  endfunction
+
+  function automatic void expect_seen(string name, int lane, int slot, logic [7:0] value);
+    if (seen_word[lane][slot][7:0] != value)
+      fail($sformatf("%s: the gate array holds %h for lane %0d slot %0d, expected %h", name,
+                     seen_word[lane][slot][7:0], lane, slot, value));
   endfunction
 
   // RUN: SUSTAINED WORKLOAD
@@ -1741,6 +1840,80 @@ module mlb_tb;
     check_counts(0, 0, 0, 0);
   endtask
 
+  // COUNTEREXAMPLE skid_order_both_new
+  // N (lane 0, slot 5) waits beyond the window in both heads, and each port then puts one more N into
+  // its skid entry, port 1 a cycle first. Both skid entries reach the heads in one cycle when the window
+  // moves, and port 1's must still be stored first.
+  task automatic skid_order_both_new();
+    string name;
+    int zero;
+    longint start;
+    longint opened;
+    name = "skid_order_both_new";
+    seen_trail[0][5].delete();
+    open_delta(next_grant);
+    zero = granted;
+    start = grant_cycle;
+    send_word_at(0, 0, 5, 64'h01, zero + 4, start + 2);
+    send_word_at(1, 0, 5, 64'h03, zero + 4, start + 2);
+    send_word_at(1, 0, 5, 64'h07, zero + 4, start + 3);
+    send_word_at(0, 0, 5, 64'h0F, zero + 4, start + 4);
+    wait_until(start + 4);
+    sent_force = 1'b1;
+    grant_limit = zero + 4;
+    wait_done(zero);
+    release_sent();
+    wait_grant(zero + 4);
+    opened = grant_cycle;
+    wait_done(zero + 4);
+
+    expect_taken(name, 0, 0, start + 2);
+    expect_taken(name, 1, 0, start + 2);
+    expect_taken(name, 1, 1, start + 3);
+    expect_taken(name, 0, 1, start + 4);
+    expect_trail_within(name, 0, 5, opened, done_cycle);
+    expect_last_bit(name, 0, 5, 1, 2, 1'b1);
+    expect_last_bit(name, 0, 5, 0, 3, 1'b1);
+    expect_seen(name, 0, 5, 8'h0F);
+  endtask
+
+  // COUNTEREXAMPLE skid_passed_by_other_head
+  // Port 0 holds M (lane 1, slot 9) beyond the window in its head and N in its skid entry, taken in the
+  // same cycle as port 1's N. M and port 1's N can be stored together, which must not let port 1's N
+  // pass port 0's.
+  task automatic skid_passed_by_other_head();
+    string name;
+    int zero;
+    longint start;
+    longint opened;
+    name = "skid_passed_by_other_head";
+    seen_trail[0][5].delete();
+    seen_trail[1][9].delete();
+    open_delta(next_grant);
+    zero = granted;
+    start = grant_cycle;
+    send_word_at(0, 1, 9, 64'h01, zero + 4, start + 2);
+    send_word_at(0, 0, 5, 64'h03, zero + 4, start + 3);
+    send_word_at(1, 0, 5, 64'h07, zero + 4, start + 3);
+    wait_until(start + 3);
+    sent_force = 1'b1;
+    grant_limit = zero + 4;
+    wait_done(zero);
+    release_sent();
+    wait_grant(zero + 4);
+    opened = grant_cycle;
+    wait_done(zero + 4);
+
+    expect_taken(name, 0, 0, start + 2);
+    expect_taken(name, 0, 1, start + 3);
+    expect_taken(name, 1, 0, start + 3);
+    expect_trail_within(name, 0, 5, opened, done_cycle);
+    expect_trail_within(name, 1, 9, opened, done_cycle);
+    expect_last_bit(name, 0, 5, 0, 2, 1'b1);
+    expect_seen(name, 0, 5, 8'h07);
+    expect_seen(name, 1, 9, 8'h01);
+  endtask
+
   // RUN: SAME NET ON BOTH PORTS
   task automatic run_same_net();
     int mark;
@@ -1779,8 +1952,111 @@ module mlb_tb;
     sent_hold = 1'b0;
     grant_limit = 501;
     wait_done(501);
+
+    // order cases found by the queue model
+    return_every = 0;
+    load_map(0, 5, 8, 0);
+    load_map(1, 9, 8, 0);
+    skid_order_both_new();
+    skid_passed_by_other_head();
     final_checks();
     check_counts(0, 0, 0, 0);
+  endtask
+
+  // COUNTEREXAMPLE beyond_window_low_bits
+  // N stamped G + 4 waits in port 0's head with the same bucket index as G. A lane 0 word stamped G,
+  // taken in the same cycle on port 1, must be stored at once, and done(G) must follow.
+  task automatic beyond_window_low_bits();
+    string name;
+    int zero;
+    longint start;
+    longint opened;
+    name = "beyond_window_low_bits";
+    seen_trail[0][5].delete();
+    seen_trail[0][6].delete();
+    open_delta(next_grant);
+    zero = granted;
+    start = grant_cycle;
+    send_word_at(0, 0, 5, 64'h01, zero + 4, start + 2);
+    send_word_at(1, 0, 6, 64'h01, zero, start + 2);
+    wait_until(start + 2);
+    sent_force = 1'b1;
+    grant_limit = zero + 4;
+    while (last_done < zero) begin
+      @(posedge core_clk);
+      if (cycle > start + 60)
+        fail($sformatf("%s: no done for delta %0d, the word stamped with it is held behind the one beyond the window",
+                       name, zero));
+    end
+    expect_taken(name, 0, 0, start + 2);
+    expect_taken(name, 1, 0, start + 2);
+    expect_trail_within(name, 0, 6, start, done_cycle);
+    if (seen_trail[0][6].size() > 0 && longint'(seen_trail[0][6][0].cycle) != start + 9)
+      fail($sformatf("%s: first bit event of the word stamped %0d in cycle %0d, expected %0d (stored in cycle 3)",
+                     name, zero, seen_trail[0][6][0].cycle - start, 9));
+    release_sent();
+    wait_grant(zero + 4);
+    opened = grant_cycle;
+    wait_done(zero + 4);
+    expect_trail_within(name, 0, 5, opened, done_cycle);
+    expect_seen(name, 0, 5, 8'h01);
+  endtask
+
+  // COUNTEREXAMPLE late_while_done_pending
+  // The sequencer holds seq_done_ready low from cycle 2 to 11, and port 0 takes N stamped G in cycle 6
+  // while done(G) is pending, against the engines' seq_sent. N must be counted late and leave in delta
+  // G + 1. With newer set, port 1 brings N stamped G + 1 in cycle 7, which must leave after it.
+  task automatic late_while_done_pending(bit newer);
+    string name;
+    int zero;
+    longint start;
+    longint opened;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [7:0] value;
+    logic [7:0] newer_value;
+    name = newer ? "late_while_done_pending, newer word on port 1" : "late_while_done_pending";
+    value = seen_word[0][5][7:0] ^ 8'h10;
+    newer_value = value ^ 8'h20;
+    reg_access(1'b0, 16'h0048, '0, late_before);
+    seen_trail[0][5].delete();
+    open_delta(next_grant);
+    zero = granted;
+    start = grant_cycle;
+    send_word_at(0, 0, 5, 64'(value), zero, start + 6);
+    if (newer)
+      send_word_at(1, 0, 5, 64'(newer_value), zero + 1, start + 7);
+    wait_until(start + 1);
+    sent_force = 1'b1;
+    done_ready_percent = 0;
+    wait_until(start + 6);
+    if (!previous_done_valid)
+      fail($sformatf("%s: seq_done_valid low in cycle 6", name));
+    wait_until(start + 11);
+    done_ready_percent = 100;
+    grant_limit = zero + 1;
+    wait_until(start + 12);
+    if (last_done != zero || done_cycle != start + 12)
+      fail($sformatf("%s: done(%0d) did not complete in cycle 12", name, zero));
+    release_sent();
+    wait_grant(zero + 1);
+    opened = grant_cycle;
+    wait_done(zero + 1);
+    reg_access(1'b0, 16'h0048, '0, late_after);
+
+    expect_taken(name, 0, 0, start + 6);
+    if (newer)
+      expect_taken(name, 1, 0, start + 7);
+    if (late_after != late_before + 1)
+      fail($sformatf("%s: LATE_WORD went from %0d to %0d, expected one late word", name, late_before, late_after));
+    expect_trail_within(name, 0, 5, opened, done_cycle);
+    if (newer) begin
+      expect_last_bit(name, 0, 5, 0, 5, newer_value[5]);
+      expect_seen(name, 0, 5, newer_value);
+    end else begin
+      expect_last_bit(name, 0, 5, 0, 4, value[4]);
+      expect_seen(name, 0, 5, value);
+    end
   endtask
 
   // RUN: DELTA WINDOW, LATE EVENTS AND DROPS
@@ -1833,8 +2109,16 @@ module mlb_tb;
     send_bad_return(2, {1'b1, 5'd0, 2'(first + 4), 4'd12, 7'd1, 6'd0});
     send_bad_return(3, {1'b1, 5'b00100, 2'(first + 4), 4'd0, 7'd1, 6'd0});
     wait_done(first + 4);
+
+    // window cases found by the queue model
+    return_every = 0;
+    load_map(0, 5, 8, 0);
+    load_map(0, 6, 8, 0);
+    beyond_window_low_bits();
+    late_while_done_pending(1'b0);
+    late_while_done_pending(1'b1);
     final_checks();
-    check_counts(3, 3, 2, 2);
+    check_counts(3, 5, 2, 2);
   endtask
 
   // RUN: OVERFLOW SPILL AND REFILL
@@ -2436,6 +2720,8 @@ module mlb_tb;
     done_count = 0;
     done_ready_percent = 100;
     sent_hold = 1'b0;
+    sent_force = 1'b0;
+    done_cycle = 0;
     sent_through_grant = 1'b0;
     last_group_cycle = 0;
     last_return_cycle = 0;
