@@ -211,9 +211,8 @@ wait.
 * An event is not taken while the other port holds an older event, in its head
   or its skid register, that has a target in the same lane and bucket and is
   not stored in this cycle.
-* An event without a target (beyond the window, or held while done is
-  pending) holds back nothing, because it can land in that bucket only after
-  the bucket has been reported done.
+* An event without a target (beyond the window) holds back nothing, because
+  it can land in that bucket only after the bucket has been reported done.
 
 One way to keep the order is a count on each port 0 entry of the port 1
 entries accepted before it, decremented whenever port 1's head is taken. Port

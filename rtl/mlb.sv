@@ -148,14 +148,11 @@ module mlb #(
   logic [1:0][23:0]        head_net;
   logic [1:0][63:0]        head_value;
   logic [1:0]              head_late;
-  logic [1:0]              head_at_base;
   logic [1:0]              head_beyond;
   logic [1:0][1:0]         head_bucket;
   logic                    head_first;
   logic [1:0]              head_taken;
   logic [1:0][23:0]        skid_net;
-  logic [1:0]              skid_late;
-  logic [1:0]              skid_at_base;
   logic [1:0]              skid_beyond;
   logic [1:0][1:0]         skid_bucket;
   logic [1:0]              skid_older;
@@ -348,6 +345,7 @@ module mlb #(
     .granted         (granted),
     .base            (base),
     .done_handshake  (done_handshake),
+    .done_valid      (seq_done_valid),
     .word_in_valid   (word_in_valid),
     .word_in_ready   (word_in_ready),
     .word_in_net     (word_in_net),
@@ -357,14 +355,11 @@ module mlb #(
     .head_net        (head_net),
     .head_value      (head_value),
     .head_late       (head_late),
-    .head_at_base    (head_at_base),
     .head_beyond     (head_beyond),
     .head_bucket     (head_bucket),
     .head_first      (head_first),
     .head_taken      (head_taken),
     .skid_net        (skid_net),
-    .skid_late       (skid_late),
-    .skid_at_base    (skid_at_base),
     .skid_beyond     (skid_beyond),
     .skid_bucket     (skid_bucket),
     .skid_older      (skid_older),
@@ -380,14 +375,11 @@ module mlb #(
     .head_net        (head_net),
     .head_value      (head_value),
     .head_late       (head_late),
-    .head_at_base    (head_at_base),
     .head_beyond     (head_beyond),
     .head_bucket     (head_bucket),
     .head_first      (head_first),
     .head_taken      (head_taken),
     .skid_net        (skid_net),
-    .skid_late       (skid_late),
-    .skid_at_base    (skid_at_base),
     .skid_beyond     (skid_beyond),
     .skid_bucket     (skid_bucket),
     .skid_older      (skid_older),
@@ -395,7 +387,6 @@ module mlb #(
     .lane_enable     (lane_enable),
     .base_bucket     (base[1:0]),
     .grant_open      (grant_open),
-    .done_valid      (seq_done_valid),
     .bucket_eligible (bucket_eligible),
     .lane_ready      (lane_ready),
     .pop_valid       (pop_valid),

@@ -8,6 +8,7 @@ module mlb_ingress (
   input  logic [15:0]       granted,
   input  logic [15:0]       base,
   input  logic              done_handshake,
+  input  logic              done_valid,
 
   input  logic [1:0]        word_in_valid,
   output logic [1:0]        word_in_ready,
@@ -18,16 +19,13 @@ module mlb_ingress (
   output logic [1:0]        head_valid,
   output logic [1:0][23:0]  head_net,
   output logic [1:0][63:0]  head_value,
-  output logic [1:0]        head_late,       // stamped before the base
-  output logic [1:0]        head_at_base,    // stamped at the base
+  output logic [1:0]        head_late,       // counts as late when stored
   output logic [1:0]        head_beyond,     // four or more deltas past the base
   output logic [1:0][1:0]   head_bucket,
   output logic              head_first,
   input  logic [1:0]        head_taken,
 
   output logic [1:0][23:0]  skid_net,
-  output logic [1:0]        skid_late,
-  output logic [1:0]        skid_at_base,
   output logic [1:0]        skid_beyond,
   output logic [1:0][1:0]   skid_bucket,
   output logic [1:0]        skid_older,      // skid p was accepted before the other port's head
@@ -40,7 +38,7 @@ module mlb_ingress (
 
   typedef struct packed {
     logic       late;
-    logic       at_base;
+    logic       stale;      // at or before the base
     logic       beyond;
     logic [1:0] bucket;
   } window_t;
@@ -68,6 +66,7 @@ module mlb_ingress (
   window_t [1:0]     skid_window_kept;
   window_t [1:0]     input_window;
   logic [15:0]       base_after_done;
+  logic [1:0]        after_base;
 
   assign word_in_ready = ready_q;
 
@@ -84,7 +83,7 @@ module mlb_ingress (
     same_upper = delta[15:2] == window_base[15:2];
     next_upper = delta[15:2] - 14'd1 == window_base[15:2];
     classify.late = delta[15] ^ window_base[15] ^ (delta[14:0] < window_base[14:0]);
-    classify.at_base = delta == window_base;
+    classify.stale = classify.late || delta == window_base;
     classify.beyond = !classify.late && !(borrow ? next_upper : same_upper);
     classify.bucket = classify.late ? window_base[1:0] : delta[1:0];
   endfunction
@@ -203,16 +202,19 @@ module mlb_ingress (
     end
   end
 
+  assign after_base = base[1:0] + 2'd1;
+
+  // CLASS SEEN BY THE QUEUE
+  // While done is pending an event at or before the base goes late into the bucket after the base. The
+  // choice is made here from flops alone, so it adds nothing to the paths from seq_done_ready or the word
+  // inputs into the class registers.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      head_late[p] = head_window[p].late;
-      head_at_base[p] = head_window[p].at_base;
+      head_late[p] = done_valid ? head_window[p].stale : head_window[p].late;
       head_beyond[p] = head_window[p].beyond;
-      head_bucket[p] = head_window[p].bucket;
-      skid_late[p] = skid_window[p].late;
-      skid_at_base[p] = skid_window[p].at_base;
+      head_bucket[p] = done_valid && head_window[p].stale ? after_base : head_window[p].bucket;
       skid_beyond[p] = skid_window[p].beyond;
-      skid_bucket[p] = skid_window[p].bucket;
+      skid_bucket[p] = done_valid && skid_window[p].stale ? after_base : skid_window[p].bucket;
     end
   end
 
@@ -231,10 +233,10 @@ module mlb_ingress (
       if (skid_valid[p] && (!have_base || at_or_before(skid_delta[p], granted))) begin
         held_due = 1'b1;
       end
-      if (head_valid[p] && (!have_base || (head_late[p] ? base_due : at_or_before(head_delta[p], granted)))) begin
+      if (head_valid[p] && (!have_base || (head_window[p].late ? base_due : at_or_before(head_delta[p], granted)))) begin
         idle_due = 1'b1;
       end
-      if (skid_valid[p] && (!have_base || (skid_late[p] ? base_due : at_or_before(skid_delta[p], granted)))) begin
+      if (skid_valid[p] && (!have_base || (skid_window[p].late ? base_due : at_or_before(skid_delta[p], granted)))) begin
         idle_due = 1'b1;
       end
     end

@@ -9,7 +9,6 @@ module mlb_queue #(
   input  logic [1:0][23:0]            head_net,
   input  logic [1:0][63:0]            head_value,
   input  logic [1:0]                  head_late,
-  input  logic [1:0]                  head_at_base,
   input  logic [1:0]                  head_beyond,
   input  logic [1:0][1:0]             head_bucket,
   input  logic                        head_first,
@@ -18,8 +17,6 @@ module mlb_queue #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][23:0]            skid_net,      // the slot is not needed before the event reaches the head
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [1:0]                  skid_late,
-  input  logic [1:0]                  skid_at_base,
   input  logic [1:0]                  skid_beyond,
   input  logic [1:0][1:0]             skid_bucket,
   input  logic [1:0]                  skid_older,
@@ -29,7 +26,6 @@ module mlb_queue #(
 
   input  logic [1:0]                  base_bucket,
   input  logic                        grant_open,
-  input  logic                        done_valid,
   input  logic [3:0]                  bucket_eligible,
 
   input  logic [LANES-1:0]            lane_ready,
@@ -134,7 +130,7 @@ module mlb_queue #(
       lane[p] = head_net[p][2:0];
       slot[p] = head_net[p][10:4];
       bad[p] = lane_field[p] >= 4'(LANES) || head_net[p][23:11] != net_base || !enable_padded[lane[p]];
-      has_target[p] = !bad[p] && !head_beyond[p] && !(done_valid && (head_late[p] || head_at_base[p]));
+      has_target[p] = !bad[p] && !head_beyond[p];
       target_room[p] = fifo_room[lane[p]][head_bucket[p]];
       target_empty[p] = fifo_empty[lane[p]][head_bucket[p]];
       target_region_room[p] = region_room[lane[p]][head_bucket[p]];
@@ -151,7 +147,7 @@ module mlb_queue #(
       logic                  skid_bad;
       skid_lane = skid_net[p][2:0];
       skid_bad = skid_net[p][3:0] >= 4'(LANES) || skid_net[p][23:11] != net_base || !enable_padded[skid_lane];
-      skid_has_target[p] = !skid_bad && !skid_beyond[p] && !(done_valid && (skid_late[p] || skid_at_base[p]));
+      skid_has_target[p] = !skid_bad && !skid_beyond[p];
       held_back[1 - p] = skid_older[p] && skid_has_target[p]
                       && skid_lane == lane[1 - p] && skid_bucket[p] == head_bucket[1 - p];
     end
