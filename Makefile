@@ -112,7 +112,7 @@ SIGNOFF_CONFIG := signoff/mlb.toml
 PLACED_DEF := $(RESULTS_DIR)/3_2_place.def
 TARGET_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: signoff-quick signoff-early signoff-slack targets check-selftest ci
+.PHONY: signoff-quick signoff-early signoff-slack targets routed-checks check-selftest
 signoff-quick:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
@@ -128,16 +128,23 @@ targets: place
 	  --lef $(TARGET_LEFS)
 	python3 checks/flow_slack.py $(REPORTS_DIR)/3_2_place.txt
 
-check-selftest:
+# The routed block: macros, pins, layers, cell count, Vt mix and the 16 chains,
+# then slack at both corners, router markers and wiring faults.
+routed-checks: final
+	python3 checks/targets.py --def $(RESULTS_DIR)/6_final.def --floorplan-def $(RESULTS_DIR)/2_1_floorplan.def \
+	  --lef $(TARGET_LEFS) --only macros,pins,layers,cells,vt,scan,chains
+	python3 checks/flow_slack.py $(REPORTS_DIR)/6_final.txt --hold --wiring --drc $(REPORTS_DIR)/6_final.drc.rpt
+
+check-selftest: scan-shift-selftest xprop-selftest
 	bash tests/check_targets_selftest.sh
 	bash tests/check_flow_slack_selftest.sh
 
 # OWN GATE-LEVEL CHECKS
 .PHONY: scan-shift xprop equiv equiv-synth scan-shift-selftest xprop-selftest
-scan-shift: $(CELL_MODELS)
+scan-shift: $(CELL_MODELS) final
 	$(SCAN_SHIFT_ENV) bash checks/scan_shift.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/scan_chains.txt
 
-xprop: $(CELL_MODELS)
+xprop: $(CELL_MODELS) final
 	$(XPROP_ENV) bash checks/xprop.sh $(RESULTS_DIR)/1_synth.v $(CHECK_DIR)/xprop_synth
 	$(XPROP_ENV) bash checks/xprop.sh $(RESULTS_DIR)/6_final.v $(CHECK_DIR)/xprop_final
 
