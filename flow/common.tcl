@@ -37,29 +37,28 @@ proc write_checkpoint {name} {
 }
 
 # SCAN CHAINS IN DEF
-# The database holds no scan chains, so the section is written from the
-# stitch listing into every DEF written after the stitch.
+# The database holds no scan chains, so the section is traced from the SI
+# nets into every DEF written after the stitch.
+source [file join [file dirname [info script]] scan.tcl]
+
 proc write_scan_chains {def} {
-  set listing $::env(RESULTS_DIR)/scan_chains.txt
-  if {![file exists $listing]} {
-    return
-  }
-  set in [open $listing]
-  set lines [split [string trim [read $in]] \n]
-  close $in
-  set first [[ord::get_db_block] findInst [lindex [regexp -all -inline {\S+} [lindex $lines 0]] 3]]
-  if {$first eq "NULL" || [[$first findITerm SI] getNet] eq "NULL"} {
-    return
+  set block [ord::get_db_block]
+  set chains {}
+  for {set k 0} {[$block findBTerm scan_in\[$k\]] ne "NULL"} {incr k} {
+    set flops [scan_chain_flops $block $k]
+    if {[llength $flops] == 0} {
+      return
+    }
+    lappend chains $k $flops
   }
 
-  set section "SCANCHAINS [llength $lines] ;\n"
-  foreach line $lines {
-    set flops [lassign [regexp -all -inline {\S+} $line] chain scan_in scan_out]
-    append section "    - $chain\n      + PARTITION $chain\n      + START PIN $scan_in\n      + ORDERED"
+  set section "SCANCHAINS [expr {[llength $chains] / 2}] ;\n"
+  foreach {k flops} $chains {
+    append section "    - chain$k\n      + PARTITION chain$k\n      + START PIN scan_in\[$k\]\n      + ORDERED"
     foreach flop $flops {
-      append section "\n        $flop ( IN SI ) ( OUT QN )"
+      append section "\n        [$flop getName] ( IN SI ) ( OUT QN )"
     }
-    append section "\n      + STOP PIN $scan_out ;\n"
+    append section "\n      + STOP PIN scan_out\[$k\] ;\n"
   }
   append section "END SCANCHAINS\n"
 

@@ -82,15 +82,18 @@ export GPL_TIMING_DRIVEN := 1
 export GPL_ROUTABILITY_DRIVEN := 1
 
 # SCAN CHAINS
-# Stitched after global placement. The register front end on reg_clk has one
-# chain on scan_in[15] and scan_out[15], and the core_clk flops share the
-# others. Bands of 2.16 um (eight
-# rows) set the serpentine's step inside a chain's strip.
+# Stitched after global placement and again by clock leaf behind the tree.
+# The register front end on reg_clk has one chain on scan_in[15] and
+# scan_out[15], and the core_clk flops share the others. Bands of 2.16 um
+# (eight rows) set the serpentine's step inside a chain's strip. Leaves
+# within 21.6 um of each other along a strip are taken from the latest clock
+# to the earliest.
 export SCAN_CHAINS := 16
 export SCAN_CLOCK_PORTS := core_clk reg_clk
 export SCAN_FRONT_CLOCK := reg_clk
 export SCAN_FRONT_CHAIN := 15
 export SCAN_BAND_HEIGHT := 2.16
+export SCAN_LEAF_STEP := 21.6
 global_place_settings := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
                          SCAN_CHAINS SCAN_CLOCK_PORTS SCAN_FRONT_CLOCK SCAN_FRONT_CHAIN SCAN_BAND_HEIGHT
 
@@ -111,11 +114,14 @@ export CTS_MACRO_BUF := BUFx8_ASAP7_75t_L
 cts_settings := CLOCK_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MACRO_BUF
 
 # REPAIR BEHIND THE TREE
-# The macros' inputs ask about 50 ps of hold, and their views are typical
-# only, so hold is repaired with 20 ps in hand at both corners. Routing took
-# up to 13 ps of a 15 ps margin.
-export HOLD_SLACK_MARGIN := 20
-cts_repair_settings := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+# Hold is repaired with 5 ps in hand at both corners, here and on the global
+# routes. Routing took at most 1 ps from the ends that repair left near the
+# margin. The ends that lose most (up to 15 ps, gate_in into
+# return_path.entry) start from 18 ps or more, and any end that extraction
+# finds short is left to the hold ECO.
+export HOLD_SLACK_MARGIN := 5
+cts_repair_settings := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_CHAINS SCAN_CLOCK_PORTS SCAN_FRONT_CLOCK SCAN_FRONT_CHAIN \
+                       SCAN_BAND_HEIGHT SCAN_LEAF_STEP
 
 # GLOBAL ROUTE
 global_route_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
@@ -126,13 +132,22 @@ global_route_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN 
 export ROUTE_TIME_LIMIT := 3600
 route_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT
 
+# HOLD ECO ON THE ROUTED DESIGN
+# Each end that extraction leaves under 3 ps of hold gets up to four hold
+# buffers on the routed database. The margin covers what sign-off's own
+# extraction reads differently from the flow's.
+export ECO_HOLD_SLACK_MARGIN := 3
+export ECO_HOLD_BUFFERS := 4
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+eco_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT RCX_RULES ECO_HOLD_SLACK_MARGIN ECO_HOLD_BUFFERS \
+                HOLD_BUF_CELL
+
 # FILL
 # Each threshold voltage has fillers of its own implant.
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 fill_settings := FILL_CELLS
 
 # FINAL
-export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 final_settings := FILL_CELLS RCX_RULES
 
 # GDS

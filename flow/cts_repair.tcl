@@ -6,9 +6,14 @@ read_checkpoint 4_1_cts 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains are stitched again ahead of hold repair, which would otherwise
+# buffer the SI pins of the first stitch.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # TIMING
-# Setup and hold at both corners. The hold margin covers the macros' inputs,
-# whose typical-only views carry a larger derate than the cells.
+# Setup and hold at both corners.
 repair_design
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_checkpoint 5_2_route 1
+read_checkpoint 5_3_eco 1
 
 # FILL
 # Fillers close every gap in the rows and the taps stay. No decap cell goes
@@ -9,4 +9,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_checkpoint 5_3_fill
+write_checkpoint 5_4_fill

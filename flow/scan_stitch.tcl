@@ -1,104 +1,11 @@
-# Chains are stitched by location once the cells have their first places.
-# Each SDFH flop passes QN to the next flop's SI, so the shifted data inverts
-# at every flop along a chain.
+# Chains are stitched by location once the cells have their first places,
+# and ordered again by clock leaf behind the tree (scan_reorder.tcl). Each
+# SDFH flop passes QN to the next flop's SI, so the shifted data inverts at
+# every flop along a chain.
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
-
-proc location {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc is_scan_flop {inst} {
-  string match SDFH* [[$inst getMaster] getName]
-}
-
-# CLOCK DOMAINS
-# Each flop takes the clock whose port reaches its CLK pin through buffers,
-# inverters and clock gates.
-set domain {}
-foreach clock_port $::env(SCAN_CLOCK_PORTS) {
-  set pending [list [[$block findBTerm $clock_port] getNet]]
-  set seen {}
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_scan_flop $inst]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          dict set domain $inst $clock_port
-        }
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-}
-
-# UNITS
-# A synchronizer's two stages stay together, first stage then second, so
-# that no chain ends on a first stage and the first stage drives nothing
-# but its own second stage.
-set units {}
-set unit_domain {}
-set flops_by_name {}
-foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    dict set flops_by_name [$inst getName] $inst
-  }
-}
-set paired {}
-dict for {name inst} $flops_by_name {
-  if {![dict exists $domain $inst]} {
-    error "scan stitch: flop $name is on no clock port"
-  }
-  if {[regexp {^(.*)\.first_stage(.*)$} $name -> prefix suffix]} {
-    set second [dict get $flops_by_name $prefix.q$suffix]
-    lappend units [list $inst $second]
-    dict set paired $second 1
-  }
-}
-dict for {name inst} $flops_by_name {
-  if {![dict exists $paired $inst] && ![string match *.first_stage* $name]} {
-    lappend units [list $inst]
-  }
-}
-
-# Serpentine order: bands of the given height, west to east in even bands
-# and east to west in odd ones, from the start edge towards the other.
-proc serpentine {units band from_north} {
-  set keyed {}
-  foreach unit $units {
-    lassign [location [lindex $unit 0]] x y
-    set row [expr {int($y / $band)}]
-    if {$from_north} {
-      set row [expr {-$row}]
-    }
-    set key [expr {($row % 2) ? -$x : $x}]
-    lappend keyed [list $row $key $unit]
-  }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
-}
-
-proc flops_in {units} {
-  set count 0
-  foreach unit $units {
-    incr count [llength $unit]
-  }
-  return $count
-}
+set domain [scan_domains $block $::env(SCAN_CLOCK_PORTS)]
+set units [scan_units $block $domain]
 
 # CHAINS
 # The register front end on reg_clk gets a chain of its own. The core_clk
@@ -154,25 +61,9 @@ foreach strip $strips {
   lappend orders [concat $west $east]
 }
 
-# The front end's chain has fixed scan pins, which the shift constraints put
-# on reg_clk. The core chains take the other pins from west to east.
 set front_index $::env(SCAN_FRONT_CHAIN)
-set pins {}
-for {set k 0} {$k < $chain_count} {incr k} {
-  if {$k == $front_index} {
-    continue
-  }
-  set x 0
-  foreach port [list scan_in\[$k\] scan_out\[$k\]] {
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    incr x [expr {[$box xMin] / 2}]
-  }
-  lappend pins [list $k $x]
-}
-set core_indices [lmap pin [lsort -integer -index 1 $pins] {lindex $pin 0}]
-
 set chains {}
-foreach k $core_indices order $orders {
+foreach k [core_chain_indices $block $chain_count $front_index] order $orders {
   dict set chains $k $order
 }
 dict set chains $front_index [serpentine $front_units $band 1]
@@ -188,25 +79,10 @@ if {[$tie_net getName] eq "scan_out\[0\]"} {
   $tie_net rename scan_tie_low
 }
 
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block [$inst getName]_$pin]
-    $iterm connect $net
-  }
-  return $net
-}
-
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach k [lsort -integer [dict keys $chains]] {
   set flops [concat {*}[dict get $chains $k]]
-  set previous [[$block findBTerm scan_in\[$k\]] getNet]
-  foreach inst $flops {
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst QN]
-  }
-  [$block findBTerm scan_out\[$k\]] connect $previous
+  wire_chain [[$block findBTerm scan_in\[$k\]] getNet] $flops [$block findBTerm scan_out\[$k\]]
   puts $listing "chain$k scan_in\[$k\] scan_out\[$k\] [join [lmap inst $flops {$inst getName}]]"
   puts [format "scan stitch: chain%-2d %5d flops on %s" $k [llength $flops] \
     [dict get $domain [lindex $flops 0]]]

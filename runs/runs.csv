@@ -9,3 +9,7 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 008,route-west-pins-shifted,uncommitted,route,8.8,0,15.0,0,0,18182,91245
 009,final-egress-zero-payload,uncommitted,final,5.6,0,2.3,0,0,18169,91787
 010,final-port-buffers-hold-20,uncommitted,final,2.9,0,10.5,0,0,18898,101510
+011,loops-before,044be78,place,44.7,0,-6.9,0,,17160,80647
+012,loops-after,d26d687,place,15.2,0,-7.7,0,,17279,81917
+013,route-scan-by-leaf-hold-10,uncommitted,route,3.0,0,8.5,0,0,17750,86462
+014,final-scan-by-leaf-hold-5-eco,uncommitted,final,7.2,0,6.4,0,0,17744,86683
