@@ -691,7 +691,9 @@ Scan
 Scan is full, with 16 chains of muxed-D flops (SDFH, whose QN output inverts
 along the chain). The RTL leaves scan_in unread and ties scan_out to zero, and
 the flow stitches the chains after global placement, once it has swapped in
-the scan flops. The platform's default don't-use list bars the SDF and ICG
+the scan flops. After the clock tree it orders each chain again by clock leaf,
+so that neighbours in a chain mostly share a leaf and their SI pins need no
+hold buffers (runs 013 and 014). The platform's default don't-use list bars the SDF and ICG
 cells, so the flow takes them off it. scan_en also enables every clock gate.
 The shift mode holds scan_en at 1 with both clocks at 10 ns and 4 ns of input
 and output delay on every port.
