@@ -18,20 +18,21 @@ SCAN_SHIFT_ENV = SIMULATOR='$(GATE_SIM) --top scan_shift_tb' CELL_MODELS=$(CELL_
 XPROP_ENV = SIMULATOR='$(GATE_SIM) --top xprop_tb' CELL_MODELS=$(CELL_MODELS)
 
 # EQUIVALENCE
-# The checker refuses a path through a symbolic link and inputs in its own
-# folder, so each run works in the resolved build folder with its inputs in
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so each run works in the resolved check folder with its inputs in
 # in/ one level below.
 EQUIV := eqcheck
 EQUIV_REF := gatesyn ref
-EQUIV_ROOT = $(realpath build)/equiv
-EQUIV_BUDGET_S := 1800
+EQUIV_ROOT = $(shell mkdir -p $(CHECK_DIR) && cd $(CHECK_DIR) && pwd -P)
+EQUIV_BUDGET_S := 600
 EQUIV_THREADS := 4
+EQUIV_STAGES = $(RESULTS_DIR)/1_synth_stages
 
 # Both clocks are listed, so the pulse guard is off and crossings go
 # unchecked. Out-of-range reads in the RTL are x, which any value may meet.
-# Registers cannot be paired by name because the reference names them
-# anonymously, so they are matched from a reset of both domains. The resets
-# pass two synchronizer stages, hence four cycles.
+# The reference names its registers by number alone, so the search follows
+# the stages that synthesis wrote beside the netlist. The job names no
+# reset, so the proof holds from any power-up of the netlist.
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -45,12 +46,11 @@ verilog_design2_top: '$(DESIGN_NAME)'
 liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]
 mode: replace
 golden_x: dont_care
-reset: {core_rst_n: 0, reg_rst_n: 0}
-reset_cycles: 4
 coarse_cells: true
 clock: ['core_clk', 'reg_clk']
 control_rule: off
 $(1)
+hints: ['in/stages']
 budget_wall_s: $(EQUIV_BUDGET_S)
 threads: $(EQUIV_THREADS)
 report_json: report.json
@@ -60,18 +60,21 @@ export equiv_final_job = $(call equiv_job,constants: {scan_en: 0})
 export equiv_synth_job = $(call equiv_job,)
 
 # equiv_run NAME NETLIST REF_OPTIONS FILTER: reference from the RTL, job
-# file, netlist copy and the check itself. Only exit 0 passes.
+# file, copies of the netlist and the stages, and the check itself. Only
+# exit 0 passes.
 define equiv_run
-@rm -rf $(EQUIV_ROOT)/$(1) && mkdir -p $(EQUIV_ROOT)/$(1)/in
+@test -d $(EQUIV_STAGES) || { echo "no $(EQUIV_STAGES): synthesize again"; exit 1; }
+@rm -rf $(EQUIV_ROOT)/equiv_$(1) && mkdir -p $(EQUIV_ROOT)/equiv_$(1)/in
 $(EQUIV_REF) --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) $(3) \
-  -o $(EQUIV_ROOT)/$(1)/in/ref.v --findings $(EQUIV_ROOT)/$(1)/in/ref.findings $(VERILOG_FILES) \
-  > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 || { tail -n 5 $(EQUIV_ROOT)/$(1)/ref.log; exit 1; }
-@printf '%s\n' "$$equiv_$(1)_job" > $(EQUIV_ROOT)/$(1)/job.yaml
-$(4) < $(2) > $(EQUIV_ROOT)/$(1)/in/net.v
-@cd $(EQUIV_ROOT)/$(1) && start=$$(date +%s) && \
+  -o $(EQUIV_ROOT)/equiv_$(1)/in/ref.v --findings $(EQUIV_ROOT)/equiv_$(1)/in/ref.findings $(VERILOG_FILES) \
+  > $(EQUIV_ROOT)/equiv_$(1)/ref.log 2>&1 || { tail -n 5 $(EQUIV_ROOT)/equiv_$(1)/ref.log; exit 1; }
+@printf '%s\n' "$$equiv_$(1)_job" > $(EQUIV_ROOT)/equiv_$(1)/job.yaml
+$(4) < $(2) > $(EQUIV_ROOT)/equiv_$(1)/in/net.v
+cp -r $(EQUIV_STAGES) $(EQUIV_ROOT)/equiv_$(1)/in/stages
+@cd $(EQUIV_ROOT)/equiv_$(1) && start=$$(date +%s) && \
   { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; } ; \
   grep -E 'Verdict|diagnosis' run.log | sed 's/^.*\] //'; \
-  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(EQUIV_ROOT)/$(1)/run.log"; \
+  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(EQUIV_ROOT)/equiv_$(1)/run.log"; \
   exit $$status
 endef
 

@@ -21,7 +21,11 @@ set_design_rules -same_polarity
 read_rtl -top $::env(DESIGN_NAME) {*}$::env(VERILOG_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+# The inner stages change nothing in the netlist. They let the equivalence
+# check pair the registers, which the reference names only by number.
+set stages $results/1_synth_stages
+file delete -force $stages
+synthesize -stages $stages
 write_netlist $results/1_synth.v
 
 # REPORTS
