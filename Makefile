@@ -154,8 +154,8 @@ scan-shift-selftest: $(CELL_MODELS)
 xprop-selftest: $(CELL_MODELS)
 	$(XPROP_ENV) bash tests/xprop_selftest.sh
 
-equiv: equiv-synth
+equiv: equiv-synth final
 	$(EQUIV_FINAL_RUN)
 
-equiv-synth:
+equiv-synth: $(RESULTS_DIR)/1_synth.v
 	$(EQUIV_SYNTH_RUN)
