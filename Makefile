@@ -159,3 +159,16 @@ equiv: equiv-synth final
 
 equiv-synth: $(RESULTS_DIR)/1_synth.v
 	$(EQUIV_SYNTH_RUN)
+
+# WHOLE SIGN-OFF
+# Rebuilds the block to GDS, runs the project's own checks, then the sign-off
+# command on every check. Outside CI: it takes about 30 minutes and 36 GB.
+.PHONY: signoff model
+signoff: gds routed-checks targets scan-shift xprop equiv
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# PROTOCOL MODELS
+# Outside CI: both Murphi models and their broken variants, about four minutes.
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	bash model/protocol/run.sh
