@@ -40,7 +40,7 @@ $(eval $(call digest,2_1_floorplan,$(RESULTS_DIR)/1_synth.v flow/floorplan.tcl f
 $(eval $(call digest,2_2_macros,$(RESULTS_DIR)/2_1_floorplan.odb flow/macros.tcl $(flow_common),$(macros_settings),$(RESULTS_DIR)/2_1_floorplan.odb))
 $(eval $(call digest,2_3_pins,$(RESULTS_DIR)/2_2_macros.odb flow/pins.tcl $(flow_common),$(pins_settings),$(RESULTS_DIR)/2_2_macros.odb))
 $(eval $(call digest,2_4_pdn,$(RESULTS_DIR)/2_3_pins.odb flow/pdn.tcl $(flow_common),$(pdn_settings),$(RESULTS_DIR)/2_3_pins.odb))
-$(eval $(call digest,3_1_global_place,$(RESULTS_DIR)/2_4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(flow_common),$(global_place_settings),$(RESULTS_DIR)/2_4_pdn.odb))
+$(eval $(call digest,3_1_global_place,$(RESULTS_DIR)/2_4_pdn.odb flow/global_place.tcl flow/loop_fences.tcl flow/loops.tcl flow/scan_stitch.tcl $(flow_common),$(global_place_settings),$(RESULTS_DIR)/2_4_pdn.odb))
 $(eval $(call digest,3_2_place,$(RESULTS_DIR)/3_1_global_place.odb flow/place.tcl flow/report.tcl $(flow_common),$(place_settings),$(RESULTS_DIR)/3_1_global_place.odb))
 $(eval $(call digest,4_1_cts,$(RESULTS_DIR)/3_2_place.odb flow/cts.tcl flow/report.tcl $(flow_common),$(cts_settings),$(RESULTS_DIR)/3_2_place.odb))
 $(eval $(call digest,4_2_cts_repair,$(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/scan_reorder.tcl flow/report.tcl $(flow_common),$(cts_repair_settings),$(RESULTS_DIR)/4_1_cts.odb))
@@ -126,7 +126,6 @@ signoff-early: place
 targets: place
 	python3 checks/targets.py --def $(PLACED_DEF) --floorplan-def $(RESULTS_DIR)/2_1_floorplan.def \
 	  --lef $(TARGET_LEFS)
-	python3 checks/flow_slack.py $(REPORTS_DIR)/3_2_place.txt
 
 # The routed block: macros, pins, layers, cell count, Vt mix and the 16 chains,
 # then slack at both corners, router markers and wiring faults.

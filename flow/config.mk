@@ -35,14 +35,19 @@ export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
 synth_settings := DESIGN_NAME SYNTH_LIB_FILES DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze (commit aba6c8a). The scan netlist then
+# held 11,714 um2 of cells and 4,896 um2 of macros, which at 62% ask for a
+# core of 26,790 um2. At 1.4 times as tall as wide, rounded to sites and rows,
+# that is 138.348 x 193.59 um, inside a margin of 2.16 um.
+export DIE_AREA := 0 0 142.668 197.91
+export CORE_AREA := 2.16 2.16 140.508 195.75
 export CORE_UTILIZATION := 62
-export CORE_ASPECT_RATIO := 1.4
-export CORE_MARGIN := 2.16
+export CORE_UTILIZATION_TOLERANCE := 1
 export PLACE_SITE := asap7sc7p5t
 export SCAN_FLOP_MAP := DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
                         DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
 export SCAN_ENABLE_PORT := scan_en
-floorplan_settings := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE SCAN_FLOP_MAP SCAN_ENABLE_PORT
+floorplan_settings := DIE_AREA CORE_AREA CORE_UTILIZATION CORE_UTILIZATION_TOLERANCE PLACE_SITE SCAN_FLOP_MAP SCAN_ENABLE_PORT
 
 # MACROS
 # Spacing in um on the pin side, the back and the ends of each macro. The
@@ -81,6 +86,13 @@ export MAX_ROUTING_LAYER := M7
 export GPL_TIMING_DRIVEN := 1
 export GPL_ROUTABILITY_DRIVEN := 1
 
+# LOOP FENCES
+# The select loop and each merge loop are fenced beside their macros. The
+# density leaves room for repair to size the loops' cells up.
+export LOOP_FENCE_DENSITY := 0.5
+export LOOP_FENCE_CHANNEL := 1.0
+export MERGE_FENCE_WIDTH := 4.32
+
 # SCAN CHAINS
 # Stitched after global placement and again by clock leaf behind the tree.
 # The register front end on reg_clk has one chain on scan_in[15] and
@@ -95,10 +107,13 @@ export SCAN_FRONT_CHAIN := 15
 export SCAN_BAND_HEIGHT := 2.16
 export SCAN_LEAF_STEP := 21.6
 global_place_settings := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+                         LOOP_FENCE_DENSITY LOOP_FENCE_CHANNEL MERGE_FENCE_WIDTH MACRO_HALO_PIN MACRO_HALO_BACK MACRO_HALO_END \
                          SCAN_CHAINS SCAN_CLOCK_PORTS SCAN_FRONT_CLOCK SCAN_FRONT_CHAIN SCAN_BAND_HEIGHT
 
 # DETAILED PLACEMENT AND REPAIR
-export SETUP_SLACK_MARGIN := 0
+# Setup is repaired with 10 ps in hand. Without it the routed block missed
+# by 1.6 ps on the seq_done_ready input (run 016).
+export SETUP_SLACK_MARGIN := 10
 export HOLD_BUF_CELL := BUFx2_ASAP7_75t_L
 place_settings := SETUP_SLACK_MARGIN HOLD_BUF_CELL
 

@@ -6,6 +6,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Buffers from synthesis are rebuilt by placement-aware repair.
 remove_buffers
 
+# LOOP FENCES
+source [file join [file dirname [info script]] loop_fences.tcl]
+
 set options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend options -timing_driven

@@ -175,6 +175,90 @@ loop's registers and cells beside the overflow macro at mid-height, which
 would also keep room for the stepping B cells, and one for each reassembler
 between its band's shadows. The flow has not been changed.
 
+After placement constraints
+---------------------------
+
+The flow now fences both loops before global placement
+(``flow/loop_fences.tcl``). The cells of each loop are found by the same
+query as in the report (``flow/loops.tcl``), after synthesis buffers are
+removed, and put into an exclusive region of their own:
+
+- The select loop goes beside the overflow macro's back, into the gap
+  between the boundary maps of lanes 2 and 3 that the macro's top edge
+  faces, plus the queue column just north of the macro. The strip along
+  the word pins beside the macro stays free for the ingress.
+- Each merge loop goes into a 4.32 um strip along its shadow's pin edge,
+  centred on the macro. Lanes 0, 2 (shadows facing east) and 1, 3, 4
+  (facing west) sit on the two sides of the reassembler column.
+- A fence holds its cells at 50% of its area (``LOOP_FENCE_DENSITY``) and
+  keeps 1 um (``LOOP_FENCE_CHANNEL``) beyond a macro's pin halo, where the
+  macro inputs' hold buffers go. Buffers that repair adds to a loop join no
+  fence, so a loop's full box still reaches beyond it.
+
+.. code-block:: text
+
+   fence select    1277 cells  170.6 um2 in  322.5 um2 (17.10 108.54 34.43 122.58) (4.66 116.22 17.10 122.58)
+   fence merge_0    602 cells   94.1 um2 in  188.2 um2 (90.35 18.77 94.67 62.35)
+   fence merge_1    570 cells   92.8 um2 in  185.6 um2 (97.32 19.08 101.64 62.04)
+
+Both placements below use the RTL of commit aba6c8a, the fixed outline and
+the same settings at 8 threads, once without fences and once with them.
+Slack is at SS on placement estimates, as above.
+
+============ ======= ======== ===== ================================ ==============
+Loop         Fences  Slack ps Depth Central box                      Centroid
+============ ======= ======== ===== ================================ ==============
+select       no      150.4    15    (18.5, 109.2) to (37.1, 122.4)   (27.8, 114.6)
+select       yes     166.8    18    (8.1, 110.3) to (32.3, 121.6)    (21.4, 116.7)
+merge lane 0 no      235.0    13    (81.5, 74.1) to (95.8, 82.5)     (89.0, 83.4)
+merge lane 0 yes     356.8    9     (91.1, 27.4) to (94.4, 54.4)     (92.8, 41.3)
+merge lane 1 no      262.1    10    (117.3, 30.6) to (127.4, 44.1)   (121.9, 45.7)
+merge lane 1 yes     254.8    12    (98.0, 25.5) to (101.4, 52.8)    (99.8, 39.6)
+merge lane 2 no      304.7    10    (90.2, 114.6) to (99.6, 133.2)   (94.4, 125.1)
+merge lane 2 yes     303.2    11    (91.1, 100.0) to (94.3, 130.0)   (92.7, 115.4)
+merge lane 3 no      251.9    12    (96.4, 98.1) to (119.3, 113.8)   (107.3, 109.3)
+merge lane 3 yes     302.5    13    (98.0, 97.1) to (101.4, 125.4)   (99.8, 111.5)
+merge lane 4 no      309.2    12    (94.1, 153.0) to (107.2, 173.7)  (99.2, 162.9)
+merge lane 4 yes     290.7    13    (97.7, 155.7) to (101.4, 182.9)  (99.6, 169.6)
+============ ======= ======== ===== ================================ ==============
+
+================================== ============ ============
+Figure                             no fences    fences
+================================== ============ ============
+select entry (lane_ready)          101.3 ps     128.4 ps
+select store (ingress)             88.6 ps      111.4 ps
+whole block, WNS at SS             4.7 ps       5.0 ps
+hold at FF, not repaired yet       -6.6 ps      -7.5 ps
+================================== ============ ============
+
+Every loop now sits where the specification puts it. Lane 0's merge loop
+moved from 26 um north of its shadow (y 23.8 to 57.4) to its pin edge, and
+lanes 1 and 3 no longer sit behind their macros' backs. The select loop's
+centroid is 1 um above the overflow macro's top and 4.8 um east of its back.
+No loop lost more than 19 ps (lane 4, which keeps 290 ps), and the block's
+worst path at placement did not move.
+
+The routed run with fences at these settings (run 016) missed setup by
+1.6 ps at SS on ``seq_done_ready`` into ``ingress.head_window[1]``, the
+north-edge input that has been the block's worst path since run 006. With
+10 ps of setup margin in repair (run 017) it closed at +10.8 ps. We kept the
+fences as they are, since the miss is on an input path outside the loops.
+The picture shows run 017's
+placement, with the select loop in green and the merge loops in yellow:
+
+.. image:: ../doc/images/loops_placed.png
+   :alt: Run 017, fenced loop cells on the placed block
+
+Its report lines:
+
+.. code-block:: text
+
+   select   cells  1282  registers  169  centroid (21.4 116.7)  spread 8.6 um
+   select   loop  slack   186.8 ps  depth 18  queue.fifo_room[5]$_SDFF_PP1_/QN -> queue.fifo_room[1]$_SDFF_PP1_/D
+   select   entry slack   120.9 ps  depth 14  lane[2].expander.popped_valid$_SDFF_PP0_/QN -> queue.fifo_count[19]$_SDFF_PP0_/D
+   select   store slack   132.6 ps  depth 21  ingress.head_window[3]$_DFFE_PP_/QN -> queue.fifo_room[1]$_SDFF_PP1_/D
+   merge_0  loop  slack   366.0 ps  depth 11  lane[0].reassembler.run_slot[2]$_DFFE_PP_/QN -> lane[0].reassembler.run_word[13]$_DFFE_PP_/D
+
 Not checked
 -----------
 
@@ -189,3 +273,5 @@ Not checked
   select loop's slack. Its depth (23 to 12) depends far less on placement.
 - Only the slow corner and the func mode were reported, and neither RTL
   went beyond placement for this record.
+- The fenced and unfenced placements were each made once. The lane_ready
+  registers in the expanders are still outside the select loop's fence.

@@ -13,3 +13,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 012,loops-after,d26d687,place,15.2,0,-7.7,0,,17279,81917
 013,route-scan-by-leaf-hold-10,uncommitted,route,3.0,0,8.5,0,0,17750,86462
 014,final-scan-by-leaf-hold-5-eco,uncommitted,final,7.2,0,6.4,0,0,17744,86683
+015,place-fixed-outline-no-fences,uncommitted,place,4.7,0,-6.6,0,,17262,81932
+016,final-grid-fences-margin-0,uncommitted,final,-1.6,-1.6,5.7,0,0,17858,87697
+017,final-grid-fences-margin-10,uncommitted,final,10.8,0,5.9,0,0,17945,88344
