@@ -153,9 +153,9 @@ Power
 =====
 
 The chip's grid lands on the block's M9 straps, which are its only supply
-pins. Inside, M8 and M9 form a mesh at 21.6 um for each net, with straps on
-M7, M6 and M5 and rails on M1 and M2. The macros' supply pins are on M4 under
-the M5 straps.
+pins. Inside, M9 at 21.6 um and M8 at 10.8 um form a mesh for each net, with
+straps on M7, M6 and M5 and rails on M1 and M2. The macros' supply pins are
+on M4, under M5 straps of their own every 2.16 um.
 
 The requirement allows 3% static drop on each rail (19 mV at 0.63 V), measured
 from the chip's supply to any cell, so the chip's grid and the block share it.

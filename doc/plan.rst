@@ -978,10 +978,12 @@ cells (6.6 um), which also fill the band height beside the macros.
 Power
 -----
 
-Rails run on M1 and M2, straps on M5 and M6 over the cells and over the macros
-(whose supply pins are on M4), straps on M7, and a mesh on M8 and M9 at a
-pitch of 21.6 um for each net. Signals use M1 to M7. The M9 straps are the
-block's supply pins. Sign-off feeds each net along them and checks the static
+Rails run on M1 and M2, straps on M5 and M6 over the cells, straps on M7, M8
+at a pitch of 10.8 um and M9 at 21.6 um for each net. The macros' supply pins
+are on M4, and each macro gets its own M5 straps every 2.16 um with vias to
+M4 and M6, since a 5.4 um core pitch left one thin strap a net over a
+two-port macro and put 3.28% of drop there (run 010). Signals use M1 to M7.
+The M9 straps are the block's supply pins. Sign-off feeds each net along them and checks the static
 drop against 3% of the supply (19 mV at 0.63 V), with an estimated 3 mW a
 macro (48 mW for the 16 macros). How the 3% is shared with the chip's grid is
 in *Canvasback-MLB integration notes*.
