@@ -1,0 +1,20 @@
+name,figure,value
+mlb,bench_bit_events_per_lane_cycle,4
+mlb,bench_cycles,2847
+mlb,bench_first_bit_latency_cycles,7
+mlb,bench_word_accepts_per_cycle,2
+mlb,bench_workload_window_end_ns,2103.3
+mlb,bench_workload_window_start_ns,1023.8
+mlb,cell_area_um2,12886.5
+mlb,core_area_um2,26782.8
+mlb,die_area_um2,28235.4
+mlb,excepted_endpoints,344
+mlb,exceptions,8
+mlb,hold_slack_ns,0.005744
+mlb,max_delays_ns,0.9
+mlb,period_ns,0.9
+mlb,power_mw,164.956
+mlb,setup_slack_ns,0.006838
+mlb,synth_cells,75758
+mlb,timed_endpoints,66182
+mlb,wire_length_um,669011
