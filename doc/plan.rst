@@ -723,18 +723,20 @@ again the planned 80,000, so LANES is 5, which placed at 81,161 cells in run
 Core area
 ---------
 
-The core is sized in the floorplan stage from the synthesized netlist with
-its scan flops, at the starting utilization of 62% and a height 1.4 times
-the width. For run 010 the cells take 11,668 um2 and the macros 4,896 um2:
+The RTL is frozen at commit aba6c8a, and the outline was fixed from its
+synthesized netlist with the scan flops swapped in, at the starting
+utilization of 62% and a height 1.4 times the width. The cells take
+11,714 um2 and the macros 4,896 um2:
 
 * 11 two-port macros at 8.36 x 33.6 um: 3,090 um2,
 * 5 single-port macros at 16.72 x 21.6 um: 1,806 um2.
 
-So the core needs (11,668 + 4,896) / 0.62 = 26,715 um2, and its width is
-sqrt(26,715 / 1.4) = 138.1 um. On the row grid this gives 716 rows of 2,558
-sites, a core of **138.13 x 193.32 um** (ratio 1.400) inside a die of
-142.45 x 197.64 um with a 2.16 um margin. Run 006 sized its core at 138.3 x
-193.6 um from a slightly larger netlist. The outline is fixed at RTL freeze.
+So the core needs (11,714 + 4,896) / 0.62 = 26,790 um2, and its width is
+sqrt(26,790 / 1.4) = 138.3 um. On the row grid this gives 717 rows of 2,562
+sites, a core of **138.348 x 193.59 um** (ratio 1.399) inside a die of
+**142.668 x 197.91 um** with a 2.16 um margin. The floorplan stage now takes
+this outline as fixed settings and stops if a netlist fills it to more than
+one point away from 62%, so later runs and the stepping B ECO keep it.
 
 Pins
 ----
@@ -928,9 +930,9 @@ built around both:
 Floorplan
 =========
 
-The core is 138.13 x 193.32 um (see Core area). Each lane gets an equal share
-of the height below a 5.4 um register strip along the north edge, (193.32 -
-5.4) / 5 = 37.6 um. The lanes lie in horizontal bands of two lanes, 2, 2 and 1
+The core is 138.348 x 193.59 um (see Core area). Each lane gets an equal
+share of the height below a 5.4 um register strip along the north edge,
+(193.59 - 5.4) / 5 = 37.6 um. The lanes lie in horizontal bands of two lanes, 2, 2 and 1
 from the south, so lanes 0 and 1 form the south band and lane 4 stands alone
 at the top.
 
