@@ -160,9 +160,14 @@ on M4, under M5 straps of their own every 2.16 um.
 The requirement allows 3% static drop on each rail (19 mV at 0.63 V), measured
 from the chip's supply to any cell, so the chip's grid and the block share it.
 Sign-off checks the block against the full 3% from its M9 pins, with an
-assumed 3 mW a macro (48 mW for the 16 macros, an estimate). The split between
-the two levels is not agreed yet, and no static drop has been computed for the
-routed block.
+assumed 3 mW a macro added to what the macros' Liberty views give (131 mW of
+the 165 mW on the sustained workload are in the macros, an estimate). Fed
+along the full length of its seven M9 straps a net, the routed block of run
+017 drops 1.74% at worst. Fed instead at points every 21.6 um along each
+strap, VDD drops 3.20% (a power and drop check of run 017 with those sources),
+so the chip's grid must contact the straps at a finer pitch than that, or
+along their length. The split of the 3% between the two levels is not agreed
+yet.
 
 
 Hand-off views

@@ -5,66 +5,100 @@ of one evaluation quadrant and the gate array of a simulation accelerator. It
 turns each word event from the engines into bit events for the gate array, and
 gathers the bit events that come back into word events for the engines. The
 block is hardened flat in ASAP7 with its core clock at 900 ps at the slow
-corner (SS, 0.63 V, 100 C). The specification is `doc/plan.rst`, the ports
-and registers are in `doc/interface.rst`, and the review table is in
-`doc/design_review.rst`.
+corner (SS, 0.63 V, 100 C), with five lanes, 16 SRAM macros and about 88,000
+placed cells.
 
-![Placed layout, run 006](doc/images/mlb_placed.png)
+![Routed layout, run 017](doc/images/mlb_routed.png)
 
-The picture shows the placed block of run 006: the boundary maps and the
+The picture shows the routed block of run 017: the boundary maps and the
 queue's overflow macro on the west side, the lane bands with their value
 stores and shadows mirrored around the logic, and the crossbar column on the
 east side under the gate-side pins.
 
+The specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, the
+review table in `doc/design_review.rst` and the protocol models in
+`doc/protocol_models.rst`. `runs/` holds the table of runs and a record of
+each run that decided something. `tools/README.rst` names the tools that run
+each step.
+
 ## Status
 
-The design is placed at full size (LANES = 5) and **not signed off**. Clock
-tree, routing, GDS, the scan stitching and the stepping B ECO are still open.
-The figures below come from run 006 at commit 2697771 unless a row says
-otherwise; figures that rest on the typical-only SRAM views are estimates.
+The RTL is frozen at commit aba6c8a. The outline was fixed from it at the
+62% starting utilization: a die of 142.668 x 197.91 um and a core of
+138.348 x 193.59 um (1.40 tall to 1 wide). The figures below come from run
+017, the flow of commit 5aaf369 on that RTL, and from the whole sign-off run
+on it (`runs/010-signoff-run-017.rst`, figures in `runs/signoff.csv`). That
+run passed every check and failed only on three rows of `signoff/pending`
+that no longer had anything under them. With the rows removed, the next whole
+run gave SIGNOFF PASS, so the base revision is signed off at these targets.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 ps at SS | WNS +14.6 ps at placement (estimated wires, ideal clocks) | 006 |
-| Hold | checked at SS and FF | -7.8 ps at FF, not yet repaired (SRAM read addresses) | 006 |
-| Placed cells | about 80,000 | 81,161 (75,510 synthesized) | 006 |
-| SRAM macros | 3 x LANES + 1 | 16 at LANES = 5 | 006 |
-| Starting utilization | 62% | 62.0% | 006 |
-| Outline | 1.4 tall to 1 wide | core 138.3 x 193.6 um (1.400) | 006 |
-| SLVT share | at most 32% of cells | 6.6% | 006 |
-| Scan | 16 chains, full scan | all 15,361 flops are scan flops; chains not stitched | 006 |
-| Routing layers | signals M1 to M7 | M2 to M7 set; not routed yet | 006 |
-| Latency | at most 8 cycles | 7 cycles by the specification; bench figure pending | |
-| Throughput | 4 bit events a lane a cycle, 2 words a cycle | bench figure pending | |
-| Static IR drop | at most 3% a rail | not run | |
+| Core clock, setup | 900 ps at SS, 5% OCV, 25 ps uncertainty | +6.8 ps | sign-off, run 017 |
+| Hold | at SS and FF, 8 ps uncertainty | +5.7 ps | sign-off, run 017 |
+| Port budgets | 405 ps word and sequencer ports, 585 ps gate ports, 4 ns register port | met (sdc, slack) | sign-off, run 017 |
+| Placed cells | about 80,000 | 88,344 (75,758 synthesized) | run 017 |
+| SRAM macros | 3 x LANES + 1 | 16 at LANES = 5 | run 017 |
+| Starting utilization | 62% | 62.0% | run 017 |
+| Outline | 1.4 tall to 1 wide | core 138.348 x 193.59 um | run 017 |
+| SLVT share | at most 32% of cells | 8.8% | run 017 |
+| Scan | 16 chains, full scan | 16 chains (15 x 1,018 core_clk flops, 91 reg_clk flops), every flop a scan flop, shift simulation passes | run 017 |
+| Routing | signals M1 to M7, M8 and M9 power | M2 to M7, zero router markers, DRC and LVS pass | sign-off, run 017 |
+| Latency | at most 8 cycles | 7 cycles | testbench, latency run |
+| Throughput | 4 bit events a lane a cycle, 2 words a cycle | 4.000 and 2.000 | testbench, workload run |
+| Static IR drop | at most 3% a rail, 3 mW a macro | 1.74% fed along the M9 straps (3.20% on VDD fed at points every 21.6 um) | sign-off, run 017 (estimate) |
+| Power | | 165 mW on the sustained workload, 131 mW of it in the macros | sign-off, run 017 (estimate) |
+| Coverage and mutants | 90% of lines and branches | 99.6% and 98.4%, mutants 100% and 95% caught | sign-off, run 017 |
+| Equivalence | netlists equal to the RTL | proved for the synthesized and routed netlists | `make equiv`, run 017 |
+
+Every figure that touches the SRAMs rests on their typical-only views and is
+an estimate.
 
 LANES was set to 5 after the first synthesis: eight lanes gave 114,723
 synthesized and 121,448 placed cells, six lanes 88,628 synthesized, and five
-lanes 75,645, which comes nearest the planned 80,000 placed cells. The macro
-count follows as 3 x 5 + 1 = 16. `runs/` holds the table of runs and a record of
-each run that decided something.
+lanes 75,645, which came nearest the planned 80,000 placed cells. The macro
+count follows as 3 x 5 + 1 = 16, not the 25 of an eight-lane block.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface description and review table, with the six cases of
-  the second review and twelve of a third review folded in.
-- RTL of every unit, the reference model and the flow through placement with
-  the target checks.
+- Specification, interface, integration notes and review table, with the
+  cases of the second review, a third review and the protocol models folded
+  in.
+- Protocol models of the messages and of the queue pipeline (`make model`).
+- RTL of every unit, reference model and self-checking testbench (twelve
+  runs, line coverage 99.6%, branch coverage 98.4%, mutants caught at the
+  bars).
+- The flow from RTL to GDS with scan chains, clock trees, routing, a hold ECO
+  stage, fill and the GDS merge; the project's own target, scan shift,
+  four-state and equivalence checks.
+- The whole sign-off of the base revision: `signoff run signoff/mlb.toml` on
+  run 017 ends `SIGNOFF PASS mlb: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults` (commit 5aaf369 layout, frozen RTL aba6c8a). The
+  project's own checks passed on the byte-identical layout that a clean clone
+  rebuilt through CI.
 
 Open:
-- The self-checking testbench is being brought up against the RTL and the
-  reference model; its state is in `tb/pending`.
-- Clock tree, routing, GDS, scan stitching, the whole sign-off run, RTL freeze
-  and the stepping B ECO.
+- The stepping B ECO and its sign-off configuration (`mlb_b`).
+- Hand-off LEF and Liberty views of the block. The flow writes the routed
+  DEF, GDS, netlist, SPEF and the constraints, but no target builds a LEF or
+  Liberty view yet.
+- How the 3% static drop is shared between the block and the chip's grid, and
+  where the chip's grid lands on the block's M9 straps. Fed at points every
+  21.6 um along the straps, VDD drops 3.20%, over the limit.
+- One mutant survives (lane 0's clock enable stuck on), which only costs
+  power, and two compare points of the RTL check rest on random cycles.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
 The project needs these installed tools: the sign-off command `signoff`, the
-synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD (pictures), Verilator, Python 3 and the ASAP7 platform of the
-OpenROAD flow scripts in `$FLOW_HOME`.
+synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, OpenROAD and KLayout (pictures and the GDS merge),
+Verilator, ImageMagick (pictures), Python 3 and the ASAP7 platform of the
+OpenROAD flow scripts in `$FLOW_HOME`. The protocol models need the model
+checker rumur, which `make model` installs when it is missing.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -72,11 +106,19 @@ The test command, which CI runs through `.ci/run`:
 bash .ci/run
 ```
 
-It runs the self-tests of the project's own checks, `signoff run
-signoff/mlb.toml --only lock,design,bench`, the flow at full size through
-placement (`make place`), the floorplan, scan and slack target checks on the
-placed design (`make targets`) and `signoff run --early` on the placed DEF.
+It runs `signoff run signoff/mlb.toml --only lock,design,bench,mutants`, the
+flow at full size through routing (`make final`), the target checks on the
+placed and routed block (`make targets routed-checks`: utilization, outline,
+macros, keep-outs, pins, layers, cells, Vt mix, scan and chains, slack at
+both corners, router markers and wiring faults), `signoff run --early` on the
+placed DEF, the scan shift simulation (`make scan-shift`), the four-state
+reset simulation (`make xprop`), the self-tests of the project's own checks
+(`make check-selftest`) and the equivalence of both netlists with the RTL
+(`make equiv`). A miss that `signoff/pending` lists is reported as such and
+does not fail the run. It took about 35 minutes on this machine.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make image`,
-`make sim` (every bench run in the simulator), `make model` (the protocol
-models, outside CI).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final`, `make gds`, `make image`, `make sim` and
+`make sim-poppy` (every testbench run in either simulator), `make model`,
+and `make signoff`, which rebuilds the block to GDS, runs the project's own
+checks and then the whole sign-off (about 30 minutes and 36 GB, outside CI).
