@@ -15,7 +15,7 @@ SIM_VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --
 POPPY := poppy
 POPPY_FLAGS := --top $(SIM_TOP) --threads 4
 
-.PHONY: sim sim-poppy sim-build
+.PHONY: sim sim-four-state sim-build
 
 sim-build: $(SIM_DIR)/verilator/$(SIM_TOP)
 
@@ -44,7 +44,7 @@ $(SIM_DIR)/files.f: $(SIM_FILES)
 	@printf '%s\n' $(SIM_FILES) > $@
 
 # four-state runs
-sim-poppy: $(SIM_DIR)/files.f
+sim-four-state: $(SIM_DIR)/files.f
 	@failures=0; \
 	for run in $(SIM_RUNS); do \
 	  $(POPPY) sim -f $< $(POPPY_FLAGS) --cache $(SIM_DIR)/poppy-cache +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
