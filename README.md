@@ -119,6 +119,6 @@ does not fail the run. It took about 35 minutes on this machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make image`, `make sim` and
-`make sim-poppy` (every testbench run in either simulator), `make model`,
+`make sim-four-state` (every testbench run, two-state or four-state), `make model`,
 and `make signoff`, which rebuilds the block to GDS, runs the project's own
 checks and then the whole sign-off (about 30 minutes and 36 GB, outside CI).
