@@ -75,9 +75,11 @@ Closed:
   four-state and equivalence checks.
 - The whole sign-off of the base revision: `signoff run signoff/mlb.toml` on
   run 017 ends `SIGNOFF PASS mlb: 29 passed; not applicable: frozen, antenna,
-  rebuilt, levels, faults` (commit 5aaf369 layout, frozen RTL aba6c8a). The
-  project's own checks passed on the byte-identical layout that a clean clone
-  rebuilt through CI.
+  rebuilt, levels, faults` (commit 5aaf369 layout, frozen RTL aba6c8a).
+  `make signoff` from a clean clone of commit 639b91c rebuilt the same layout
+  byte for byte, passed the project's own checks (targets, routed checks,
+  scan shift through all 16 chains, four-state runs, equivalence) and ended
+  with the same SIGNOFF PASS.
 
 Open:
 - The stepping B ECO and its sign-off configuration (`mlb_b`).
