@@ -52,3 +52,33 @@ gate_sim_sources() {
 
   { printf '%s\n' $CELL_MODELS macros/*.sv tb/cells/*.sv "$stubs" "$netlist" "$testbench"; } > "$work/files.f"
 }
+
+# Prints a setup fault as the check's result and stops the check.
+give_up() {
+  echo "FAIL setup: $1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+# Runs the testbench listed in WORK/files.f with the plusargs that follow,
+# prints its result lines and passes only on a clean exit with no failure.
+gate_sim_run() {
+  local work=$1 name=$2
+  shift 2
+  local log=$work/$name.log
+  local start status seconds summary
+  start=$(date +%s)
+  $SIMULATOR -f "$work/files.f" "$@" > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+
+  grep -E '^(PASS|FAIL) ' "$log"
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+  if [ -z "$summary" ]; then
+    tail -n 5 "$log" | sed 's/^/    /'
+    give_up "the simulation ended without a result (exit $status, log $log)"
+  fi
+  echo "$summary (${seconds} s, log $log)" >&2
+  echo "$summary"
+  [ $status -eq 0 ] && [[ $summary == *" 0 failed" ]]
+}

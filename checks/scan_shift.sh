@@ -9,12 +9,6 @@ netlist=${1:-build/flow/6_final.v}
 chain_list=${2:-build/flow/scan_chains.txt}
 work=${3:-build/checks/scan_shift}
 
-give_up() {
-  echo "FAIL setup: $1"
-  echo "0 passed, 1 failed"
-  exit 1
-}
-
 # CHAIN LIST
 # One line a chain: name, scan_in[K], scan_out[J], then the flops from
 # scan_in to scan_out.
@@ -34,18 +28,4 @@ chain_args=$(awk '
 message=$(gate_sim_sources "$netlist" checks/scan_shift_tb.sv "$work") || give_up "$message"
 
 # RUN
-log=$work/scan_shift.log
-start=$(date +%s)
-$SIMULATOR -f "$work/files.f" $chain_args > "$log" 2>&1
-status=$?
-seconds=$(( $(date +%s) - start ))
-
-grep -E '^(PASS|FAIL) ' "$log"
-summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
-if [ -z "$summary" ]; then
-  tail -n 5 "$log" | sed 's/^/    /'
-  give_up "the simulation ended without a result (exit $status, log $log)"
-fi
-echo "$summary (${seconds} s, log $log)" >&2
-echo "$summary"
-[ $status -eq 0 ] && [[ $summary == *" 0 failed" ]]
+gate_sim_run "$work" scan_shift $chain_args
