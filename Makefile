@@ -90,11 +90,11 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def flow/gds.py
 
 # PICTURES
 image: doc/images/mlb_placed.png doc/images/mlb_routed.png
-doc/images/mlb_placed.png: $(RESULTS_DIR)/3_2_place.odb flow/image.tcl
+doc/images/mlb_placed.png: $(RESULTS_DIR)/3_2_place.odb flow/image.tcl flow/picture.tcl
 	@mkdir -p $(@D)
 	IMAGE_STAGE=3_2_place IMAGE_NAME=mlb_placed $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
 	convert $(RESULTS_DIR)/mlb_placed_full.png -resize 50% -colors 64 PNG8:$@
-doc/images/mlb_routed.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
+doc/images/mlb_routed.png: $(RESULTS_DIR)/6_final.def flow/image.tcl flow/picture.tcl
 	@mkdir -p $(@D)
 	IMAGE_STAGE=6_final IMAGE_NAME=mlb_routed $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image_routed.log
 	convert $(RESULTS_DIR)/mlb_routed_full.png -resize 50% -colors 64 PNG8:$@

@@ -79,24 +79,9 @@ proc worst_path {starts ends} {
 # wrote and are drawn over the placed DEF. Highlights need the viewer's
 # graphical mode (-gui), which also runs offscreen.
 if {[info exists ::env(LOOP_IMAGE)]} {
-  read_lef $::env(TECH_LEF)
-  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-    read_lef $lef
-  }
-  read_def $::env(RESULTS_DIR)/3_2_place.def
+  source [file join [file dirname [info script]] picture.tcl]
+  read_for_picture $::env(RESULTS_DIR)/3_2_place.def
   set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
-    }
-    if {[$net isSpecial]} {
-      foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-          odb::dbBPin_destroy $pin
-        }
-      }
-    }
-  }
 
   set listing [open [report_file loops.cells.txt]]
   set group 0
