@@ -1840,6 +1840,19 @@ module mlb_tb;
     check_counts(0, 0, 0, 0);
   endtask
 
+  // From cycle FROM, closes delta ZERO with seq_sent held high, then grants deltas up to ZERO + 4 and waits
+  // for done(ZERO + 4). OPENED is the cycle of that last grant.
+  task automatic move_window_by_four(int zero, longint from, output longint opened);
+    wait_until(from);
+    sent_force = 1'b1;
+    grant_limit = zero + 4;
+    wait_done(zero);
+    release_sent();
+    wait_grant(zero + 4);
+    opened = grant_cycle;
+    wait_done(zero + 4);
+  endtask
+
   // COUNTEREXAMPLE skid_order_both_new
   // N (lane 0, slot 5) waits beyond the window in both heads, and each port then puts one more N into
   // its skid entry, port 1 a cycle first. Both skid entries reach the heads in one cycle when the window
@@ -1858,14 +1871,7 @@ module mlb_tb;
     send_word_at(1, 0, 5, 64'h03, zero + 4, start + 2);
     send_word_at(1, 0, 5, 64'h07, zero + 4, start + 3);
     send_word_at(0, 0, 5, 64'h0F, zero + 4, start + 4);
-    wait_until(start + 4);
-    sent_force = 1'b1;
-    grant_limit = zero + 4;
-    wait_done(zero);
-    release_sent();
-    wait_grant(zero + 4);
-    opened = grant_cycle;
-    wait_done(zero + 4);
+    move_window_by_four(zero, start + 4, opened);
 
     expect_taken(name, 0, 0, start + 2);
     expect_taken(name, 1, 0, start + 2);
@@ -1895,14 +1901,7 @@ module mlb_tb;
     send_word_at(0, 1, 9, 64'h01, zero + 4, start + 2);
     send_word_at(0, 0, 5, 64'h03, zero + 4, start + 3);
     send_word_at(1, 0, 5, 64'h07, zero + 4, start + 3);
-    wait_until(start + 3);
-    sent_force = 1'b1;
-    grant_limit = zero + 4;
-    wait_done(zero);
-    release_sent();
-    wait_grant(zero + 4);
-    opened = grant_cycle;
-    wait_done(zero + 4);
+    move_window_by_four(zero, start + 3, opened);
 
     expect_taken(name, 0, 0, start + 2);
     expect_taken(name, 0, 1, start + 3);
