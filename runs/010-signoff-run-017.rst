@@ -61,10 +61,18 @@ Notes that stand:
 - Every figure that touches the SRAMs rests on their typical-only views and
   is an estimate, power and static drop included.
 - The drop is fed along the full length of the M9 straps, the block's pins.
-  A power and drop run with sources at points every 21.6 um along the straps
-  read 3.20% on VDD at lane[3].expander.value_store.macro, over the 3%
-  limit, so the sign-off figure holds only where the chip's grid contacts the
-  straps along their length or at a finer pitch.
+  A power and drop run (run 021, ``--only power,ir``) with sources at points
+  every 21.6 um along the straps read 3.20% on VDD at
+  lane[3].expander.value_store.macro, over the 3% limit, so the sign-off
+  figure holds only where the chip's grid contacts the straps along their
+  length or at a finer pitch. That run used a copy of ``signoff/mlb.toml``
+  with a ``[power]`` table added, which is not committed: 63 sources a net on
+  M9, at the seven strap centres (VDD at x = 8.76, 30.36 ... 138.36 um, VSS
+  at x = 6.16, 27.76 ... 135.76 um, 21.6 um apart) and at y = 10.8 + 21.6 k um
+  for k = 0 to 8. VSS passed there.
+- ``make signoff`` from a clean clone of commit 639b91c (run 022) rebuilt a
+  byte-identical layout, passed the project's own checks and gave the same
+  SIGNOFF PASS in 25 minutes.
 - The one surviving mutant keeps lane 0's clock running, which costs power
   and shows at no port.
 - Two compare points of the RTL check rest on random cycles, not a proof.

@@ -35,22 +35,22 @@ run gave SIGNOFF PASS, so the base revision is signed off at these targets.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 900 ps at SS, 5% OCV, 25 ps uncertainty | +6.8 ps | sign-off, run 017 |
-| Hold | at SS and FF, 8 ps uncertainty | +5.7 ps | sign-off, run 017 |
-| Port budgets | 405 ps word and sequencer ports, 585 ps gate ports, 4 ns register port | met (sdc, slack) | sign-off, run 017 |
-| Placed cells | about 80,000 | 88,344 (75,758 synthesized) | run 017 |
-| SRAM macros | 3 x LANES + 1 | 16 at LANES = 5 | run 017 |
-| Starting utilization | 62% | 62.0% | run 017 |
-| Outline | 1.4 tall to 1 wide | core 138.348 x 193.59 um | run 017 |
-| SLVT share | at most 32% of cells | 8.8% | run 017 |
-| Scan | 16 chains, full scan | 16 chains (15 x 1,018 core_clk flops, 91 reg_clk flops), every flop a scan flop, shift simulation passes | run 017 |
-| Routing | signals M1 to M7, M8 and M9 power | M2 to M7, zero router markers, DRC and LVS pass | sign-off, run 017 |
-| Latency | at most 8 cycles | 7 cycles | testbench, latency run |
-| Throughput | 4 bit events a lane a cycle, 2 words a cycle | 4.000 and 2.000 | testbench, workload run |
-| Static IR drop | at most 3% a rail, 3 mW a macro | 1.74% fed along the M9 straps (3.20% on VDD fed at points every 21.6 um) | sign-off, run 017 (estimate) |
-| Power | | 165 mW on the sustained workload, 131 mW of it in the macros | sign-off, run 017 (estimate) |
-| Coverage and mutants | 90% of lines and branches | 99.6% and 98.4%, mutants 100% and 95% caught | sign-off, run 017 |
-| Equivalence | netlists equal to the RTL | proved for the synthesized and routed netlists | `make equiv`, run 017 |
+| Core clock, setup | 900 ps at SS, 5% OCV, 25 ps uncertainty | +6.8 ps | whole sign-off of run 017, commit 0d5813d |
+| Hold | at SS and FF, 8 ps uncertainty | +5.7 ps | whole sign-off of run 017, commit 0d5813d |
+| Port budgets | 405 ps word and sequencer ports, 585 ps gate ports, 4 ns register port | met (sdc, slack) | whole sign-off of run 017, commit 0d5813d |
+| Placed cells | about 80,000 | 88,344 (75,758 synthesized) | flow run 017, commit 5aaf369 |
+| SRAM macros | 3 x LANES + 1 | 16 at LANES = 5 | flow run 017, commit 5aaf369 |
+| Starting utilization | 62% | 62.0% | flow run 017, commit 5aaf369 |
+| Outline | 1.4 tall to 1 wide | core 138.348 x 193.59 um | flow run 017, commit 5aaf369 |
+| SLVT share | at most 32% of cells | 8.8% | flow run 017, commit 5aaf369 |
+| Scan | 16 chains, full scan | 16 chains (15 x 1,018 core_clk flops, 91 reg_clk flops), every flop a scan flop, shift simulation passes | flow run 017, commit 5aaf369; shift simulation in CI, commit 639b91c |
+| Routing | signals M1 to M7, M8 and M9 power | M2 to M7, zero router markers, DRC and LVS pass | whole sign-off of run 017, commit 0d5813d |
+| Latency | at most 8 cycles | 7 cycles | testbench latency run in the whole sign-off, commit 0d5813d |
+| Throughput | 4 bit events a lane a cycle, 2 words a cycle | 4.000 and 2.000 | testbench workload run in the whole sign-off, commit 0d5813d |
+| Static IR drop | at most 3% a rail, 3 mW a macro | 1.74% fed along the M9 straps (3.20% on VDD fed at points every 21.6 um) | whole sign-off of run 017, commit 0d5813d (estimate) |
+| Power | | 165 mW on the sustained workload, 131 mW of it in the macros | whole sign-off of run 017, commit 0d5813d (estimate) |
+| Coverage and mutants | 90% of lines and branches | 99.6% and 98.4%, mutants 100% and 95% caught | whole sign-off of run 017, commit 0d5813d |
+| Equivalence | netlists equal to the RTL | proved for the synthesized and routed netlists | `make equiv` in CI on run 017's netlists, commit 639b91c |
 
 Every figure that touches the SRAMs rests on their typical-only views and is
 an estimate.
