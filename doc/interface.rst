@@ -449,13 +449,15 @@ reset changes no register.
    * - 0x0000
      - ID
      - RO
-     - [31:16] 0x4D4C, [15:8] LANES, [7:0] 0x01
-     - 0x4D4C0501
+     - [31:16] 0x4D4C, [15:8] LANES, [7:0] revision, 0x01 in the base
+       revision and 0x02 in stepping B
+     - 0x4D4C0501 (stepping B 0x4D4C0502)
    * - 0x0004
      - CONTROL
      - RW
      - [7:0] lane_enable, one bit a lane. Bits at or above LANES read 0.
-       [11:8] reserved for the stepping B threshold, reads 0.
+       [11:8] skip threshold T in stepping B (see Stepping B). In the base
+       revision these bits read 0 and ignore writes.
      - LANES ones (0x0000001F)
    * - 0x0008
      - NET_BASE
@@ -622,6 +624,31 @@ A register access is never performed with a mix of two requests' fields,
 because the held address and data are not reset in either domain.
 
 
+Stepping B
+==========
+
+Stepping B differs from the base revision only in the order in which lanes
+leave the queue when a gate-side port is short of credit, and in two register
+fields. Its ports and pins are the base revision's.
+
+* With T = 0, the reset value, every port behaves as in the base revision in
+  every cycle.
+* With T from 1 to 15, a lane takes no new event from the queue in a cycle in
+  which its group register holds a group whose port has fewer than T free
+  credits. The other lanes go on. In the base revision every lane stops in
+  the cycle after any group lacks credit. Free credit is the port's limit
+  minus the events sent on it and not yet credited, as the bridge counts them
+  (see Gate-side ports), and it is the figure that the port's grant uses in
+  the same cycle.
+* Events of one net still leave in the order they were accepted, and
+  seq_done_valid and seq_idle still wait for every event of the granted delta.
+* ID bits [7:0] read 0x02, where the base revision reads 0x01. CONTROL bits
+  [11:8] hold T, where the base revision reads 0.
+
+The exact rule, its limits for T below 4, and the cycle in which each value
+is read are in the specification, section Stepping B.
+
+
 Where requests meet
 ===================
 
@@ -699,3 +726,16 @@ Where requests meet
      - Takes effect at the end of the core cycle that performs it. Each event
        is checked or stamped with the value of its own cycle, so the order
        against events in flight is free.
+   * - A CONTROL write of the threshold while events flow (stepping B)
+     - Takes effect at the end of the core cycle that performs it. The select
+       loop applies the new threshold from the next cycle on, so each pop
+       follows exactly one of the two rules.
+   * - A skipped lane and a credit return on its port (stepping B)
+     - A credit that arrives in cycle a raises the port's free credit from
+       cycle a+2. The lane takes its next event in the first cycle in which
+       its group register is empty, or holds a group whose port then has T or
+       more free credits.
+   * - A lane's group granted in a cycle in which its port has fewer than T
+       free credits (stepping B)
+     - The lane is skipped in that cycle, because the group is still in its
+       register, and pops again in the next cycle if it is ready.

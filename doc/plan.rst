@@ -431,9 +431,9 @@ Stall and stepping B state
 blocked_q is one flop. At the end of cycle t it is set when some lane's group
 is valid, not granted, and holds more valid slots than its port's free credit
 in t. The queue pops nothing in the cycle after. Contention without lack of
-credit is not a block. The crossbar also keeps each lane's current port and
-each port's free credit for the next cycle in registers, placed beside the
-queue's control for stepping B.
+credit is not a block. The base RTL also registers each port's free credit
+for the next cycle, but nothing reads that register, so synthesis removes it
+and stepping B brings its own (see Stepping B).
 
 
 Return path
@@ -736,7 +736,9 @@ sqrt(26,790 / 1.4) = 138.3 um. On the row grid this gives 717 rows of 2,562
 sites, a core of **138.348 x 193.59 um** (ratio 1.399) inside a die of
 **142.668 x 197.91 um** with a 2.16 um margin. The floorplan stage now takes
 this outline as fixed settings and stops if a netlist fills it to more than
-one point away from 62%, so later runs and the stepping B ECO keep it.
+one point away from 62%, so later runs and the stepping B ECO keep it. The die
+area, 142.668 x 197.91 = 28,235.4 um2, is held as a sign-off goal of at most
+28,236 um2 for both revisions.
 
 Pins
 ----
@@ -994,15 +996,124 @@ in *Canvasback-MLB integration notes*.
 Stepping B
 ==========
 
-The ECO changes the select loop. Instead of stalling the whole queue after a
-block, it skips any lane whose current port's free credit is below a
-threshold, a new 4-bit field in CONTROL bits [11:8]. In the base revision the
-field is reserved and reads zero. The base revision keeps each lane's current
-port and each port's free credit in registers next to the queue's control, and
-leaves room near the control cluster for the new cells. Since a credit limit is
-at least 16, every threshold lies below it. The ECO adds or moves at most 400
-cells, keeps the clock tree, macros and placement otherwise, and puts its new
-flops on existing clock leaves and scan chains.
+Stepping B changes one rule of the select loop. The base revision stops every
+lane's pop in the cycle after a crossbar block. Stepping B instead skips only
+the lanes whose current port is short of credit, measured against a threshold
+in a new 4-bit field, CONTROL bits [11:8]. The rule awaits the gate-array
+team's approval, so both revisions are delivered, and a threshold of zero
+gives the base revision's behaviour.
+
+Skip rule
+---------
+
+In cycle t of stepping B, with the threshold T read from its register in
+cycle t:
+
+* T = 0. The base rule holds unchanged: no lane pops in a cycle in which
+  blocked_q is set. Every port trace is the base revision's, cycle for cycle.
+* T from 1 to 15. blocked_q is ignored. Lane l is skipped in cycle t exactly
+  when its group register holds a group in t and that group's port has fewer
+  than T free credits in t. A skipped lane does not pop in t. Every other lane
+  pops as before, when its FIFO in the selected bucket holds an entry and the
+  lane is ready.
+
+The free credit of port p in cycle t is ``limit[p] - outstanding[p]``, or zero
+when that is negative, with both values as they stand in t. It is the same
+figure that the crossbar's grant uses in t (see Crossbar), so a limit written
+in cycle w counts from w+1 for both. The group is the one in the lane's group
+register in t, so a lane is also skipped in the cycle in which its group is
+granted, if the port's free credit in t is below T.
+
+A lane whose group register is empty is never skipped, because it has no
+current port. Its next group can go to any port, and the map decides that
+only after the pop. Such a lane can pop up to three events into its expander
+(the ready rule) before its next group reaches the group register, whatever
+its port's credit.
+
+A lane that is not skipped but whose group needs more credit than its port
+has free (T = 2 and a group of four against two free credits, say) keeps
+popping while it is ready. Its group waits at the crossbar until the port's
+free credit covers it, and the expander's ready level stops its pops once its
+mask FIFO is full. Nothing is lost. With T from 1 to 3 such a group has no
+bound on its wait: other lanes whose smaller groups fit keep the port's free
+credit below the group's size for as long as their traffic lasts, while the
+base revision stops them after one cycle. With T of 4 or more, a lane pops
+only while every group fits, and the round robin grants its group within
+LANES grants of the port. We recommend T from 4 to 8.
+
+Skipping holds back only the skipped lane's pops. Its entries wait in its
+FIFO and region, two FIFO entries and four region rows for each bucket. Once
+they are full, the next event for that lane and bucket waits in its head and
+stops its word port after one more event (see Store), and that port's events
+for other lanes wait behind it, as in the base revision.
+
+Under the sustained workload each port has 8 of its 16 credits free (see
+Throughput), so full rate holds for T up to 8 with the minimum limit, and up
+to the limit minus 8 in general. Above that every lane is skipped whenever its
+group waits, and throughput falls.
+
+Since a credit limit is at least 16 and the threshold at most 15, a port with
+nothing outstanding always has enough free credit. A lane is therefore
+skipped only while the gate array owes credits for its port, and its group is
+granted once returned credits cover it. If the gate array never returns them,
+the lane waits, as the whole queue waits in the base revision.
+
+Threshold register
+------------------
+
+The threshold is CONTROL bits [11:8], on core_clk like every register. It
+resets to 0 at a core reset, so stepping B leaves reset with the base
+behaviour, and a register reset leaves it as it is. A CONTROL write that the
+core side performs in cycle w loads the field at the end of w (together with
+lane_enable), and the select loop uses the new value from cycle w+1. A write
+in mid-traffic therefore changes the rule between two cycles, and no pop is
+lost or repeated by the change. In particular, when T goes from nonzero to
+zero in w, a blocked_q set at the end of w stops the pops in w+1. Because the
+field shares CONTROL with lane_enable, software changes either with a
+read-modify-write.
+
+In the base revision the field ignores writes and reads 0. The ID register's
+bits [7:0] read 0x01 in the base revision and 0x02 in stepping B.
+
+What does not change
+--------------------
+
+* Per-net order. A net maps to one lane and, for one delta, one bucket, whose
+  FIFO and region keep arrival order. Skipping a lane delays its head, and
+  never lets a later entry of that lane pass it.
+* The done rule and seq_idle. Both still wait for every lane's entries of the
+  granted delta, so a lane that is skipped for many cycles holds done and
+  seq_idle low until it has popped its last entry of that delta and the entry
+  has left at its port. Events of later deltas are ignored as before.
+* The refill, spill, store and acceptance rules, the crossbar grant and its
+  round-robin, the credit counters and every other register.
+* Latency without contention (7 cycles), since a lone event finds its lane's
+  group register empty at its pop.
+
+Implementation
+--------------
+
+The rule reads registers that the base revision keeps: each lane's group
+valid bit and group port (in the expanders) and blocked_q. The base RTL's
+free credit register is removed by synthesis (see Crossbar), so stepping B
+adds one flop a port, ``port_short``, set at the end of cycle t-1 when the
+free credit of cycle t, worked out from the next-state limit and outstanding
+count, is below the next-state threshold. The select loop then reads only
+flops: ``skip[l] = T == 0 ? blocked_q : group_valid[l] && port_short[group_port[l]]``
+takes the place of blocked_q in lane l's pop.
+
+The ECO adds the four threshold flops and the eight port_short flops on
+existing core_clk leaves and in existing scan chains, the compare logic, the
+readback of CONTROL [11:8] and ID [7:0], and the skip selection, within 400
+cells added or moved, and keeps the clock tree, the macros and every other
+cell where it is. It is a script on the routed base database.
+
+The patch to the RTL, the reference model and the testbench is kept in
+``eco/``, and ``make`` applies it to a copy, so that the frozen RTL still
+builds the base revision. The stepping B testbench keeps every base case,
+with T = 0, apart from the workload, which runs at T = 8 and must reach the
+same throughput, and the register case, whose CONTROL readback now includes
+T. It adds runs of the rule (see Verification).
 
 
 Verification
@@ -1071,6 +1182,44 @@ engines have sent that delta.
      - Grant, done, seq_sent and seq_idle handshakes: events of the next delta
        leaving seq_idle high, done waiting for seq_sent after the first grant
        and when the engines pause, and a grant offered while done is pending.
+
+Stepping B adds these runs to the base runs, which it keeps with T = 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it shows
+   * - skip_starved
+     - Port 0's credits withheld while the other ports flow, once at T = 0
+       and once at T = 4. The lanes that use port 0 get at most six more
+       events each after the credits stop, so that their FIFOs and regions
+       never fill, and the other lanes get the workload's traffic. Over a
+       window of 200 cycles that starts 20 cycles after the credits stop, it
+       prints ``FIGURE other_lane_bit_events_per_cycle_t0`` and
+       ``_t4``, the mean bit events a cycle of each lane that does not use
+       port 0. At T = 0 they stall with the whole queue (below 0.5). At
+       T = 4 they must reach 3.5.
+   * - skip_threshold
+     - Thresholds 0, 1 and 15. A port's free credit equal to T and one below
+       it, so that the lane pops in the first case and is skipped in the
+       second, also in the cycle of its group's grant. A credit limit raised
+       and lowered while a lane waits. A group larger than T (T = 2) waiting
+       while other lanes stream small groups to its port, and granted once
+       they stop.
+   * - skip_write
+     - CONTROL writes of the threshold in mid-traffic, from zero to nonzero,
+       nonzero to zero (with a block in the cycle of the write) and between
+       two nonzero values, and the readback of CONTROL and ID.
+   * - skip_resets
+     - A core reset alone and a register reset alone, each in mid-traffic
+       with a nonzero threshold, each followed by a register access in the
+       first cycle after it ends. The core reset returns T to 0, the
+       register reset leaves it.
+
+The bench may carry several cases in one run, each from its own reset, to
+stay within twelve runs.
 
 Protocol models
 ---------------

@@ -78,3 +78,7 @@ min = 2.0
 [[goal]]
 figure = "bench_max_first_bit_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 28236
