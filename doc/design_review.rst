@@ -10,6 +10,8 @@ could show.
 Rows 1 to 14 restate the findings of the architecture review
 (*Canvasback-MLB design review of the architecture plan*, section Findings), in
 its order. Rows 15 to 20 are the cases of a second review of the revised plan, rows 21 to 32 those of a third review of the specification after it took those fixes, and rows 33 and 34 come from the protocol models.
+Rows 35 to 43 are the cases of a review of the stepping B change, given to a
+fresh reviewer with only the requirements and the changed specification.
 Every fix is in the specification.
 
 .. list-table::
@@ -288,6 +290,83 @@ Every fix is in the specification.
      - medium
      - No logic change. The interface states both duties of the gate array.
      - protocol model (messages)
+
+   * - 35
+     - The base RTL registers each port's free credit for the next cycle, but
+       nothing reads that register, so synthesis removes its 48 flops and
+       their subtractors. Stepping B as first written read it, and the ECO
+       would have had to rebuild it (about 210 cells) beside the rule itself.
+     - high
+     - Stepping B adds one flop a port, set when the next cycle's free credit
+       (next-state limit and outstanding count) is below the next-state
+       threshold. The rule reads only flops, and the free credit is the one
+       the grant uses in the same cycle.
+     - stepping B bench (skip_threshold), ECO cell count
+   * - 36
+     - A lane is skipped while its group register holds a group for a short
+       port, and not once that group has been granted. It then pops up to
+       three events at zero free credit, against the first text, which said
+       that it pops again only when returned credit reaches T.
+     - medium
+     - The rule and the interface say exactly that: skipped while the group
+       register holds a group whose port is short, the grant cycle included.
+       An empty group register is never skipped.
+     - skip_threshold
+   * - 37
+     - With T = 2, a lane's group of four waits while other lanes' single
+       events keep its port at two free credits. The wait has no bound while
+       that traffic lasts, where the base revision stops every lane.
+     - medium
+     - No logic change, since the rule is the requirement's. The
+       specification states the unbounded wait for T from 1 to 3 and
+       recommends T from 4 to 8.
+     - skip_threshold (T = 2 with small groups streaming)
+   * - 38
+     - A starved lane fills its FIFO and region within about 15 cycles of
+       workload traffic, its next head then stops its word port, and the
+       other lanes stall as well, so a long starvation run shows no
+       difference between the revisions.
+     - medium
+     - The bound is stated. skip_starved gives the starved lanes at most six
+       more events and measures a fixed window, with pass figures for both
+       thresholds.
+     - skip_starved
+   * - 39
+     - With T = 9 at the minimum limit of 16, every lane is skipped whenever
+       its group waits, and the workload reaches about 2.9 bit events a lane
+       and cycle. A stepping B workload at T = 0 shows nothing.
+     - medium
+     - Full rate is stated for T up to the limit minus 8. The stepping B
+       workload runs at T = 8 and must reach the base revision's figures.
+     - workload (stepping B)
+   * - 40
+     - T shares CONTROL with lane_enable, so software that writes lane_enable
+       alone clears T.
+     - low
+     - Software writes CONTROL with a read-modify-write, as the
+       specification and the integration notes say.
+     - skip_write
+   * - 41
+     - The register run writes all ones to CONTROL and expects 0x1F, which
+       sets T = 15 in stepping B.
+     - low
+     - The stepping B bench expects T in the readback.
+     - registers (stepping B)
+   * - 42
+     - The first text took the free credit from a register worked out with
+       the previous cycle's limit, which differs from the grant's figure in
+       the cycle after a CREDIT_LIMIT write.
+     - low
+     - Closed by row 35: the rule and the grant use the same figure.
+     - skip_threshold (limit raised and lowered)
+   * - 43
+     - Software could tell the revisions apart only by writing T, which
+       changes the rule of a running bridge, and the stepping B chain
+       lengths were not given.
+     - low
+     - ID bits [7:0] read 0x02 in stepping B. The integration notes give both
+       revisions' chain lengths.
+     - skip_write, scan shift simulation of stepping B
 
 The architecture review's smaller points are fixed as well: a register map
 access takes the map port only in a cycle with no map read due, the flow takes
