@@ -259,11 +259,173 @@ Its report lines:
    select   store slack   132.6 ps  depth 21  ingress.head_window[3]$_DFFE_PP_/QN -> queue.fifo_room[1]$_SDFF_PP1_/D
    merge_0  loop  slack   366.0 ps  depth 11  lane[0].reassembler.run_slot[2]$_DFFE_PP_/QN -> lane[0].reassembler.run_word[13]$_DFFE_PP_/D
 
+Routed figures
+--------------
+
+The figures above are placement estimates. We timed the loops again on the
+signed-off layout of run 017 (RTL of commit aba6c8a, with the fences), as
+the flow now builds it with the supply mesh stage, which leaves its cells
+and signal wires as they were. We took both its placed database and its
+routed one. With ``LOOP_STAGE=6_final`` the report reads the routed database
+as the final stage does, with the propagated clock tree and the SPEF that
+this stage extracted for both corners. It then gives setup at the slow
+corner (SS) and hold at the fast corner (FF) for each set of paths, and for
+each path the distance from its start register to its end register and its
+length from cell to cell, both in x plus y. A loop's cells are found by the
+same query as at placement, so the buffers that repair added after placement
+are counted. Without ``LOOP_STAGE`` the report is the placement mode above,
+and its output is unchanged. The commands, on cores 8 to 10:
+
+.. code-block:: text
+
+   make tcl SCRIPT=flow/loop_report.tcl REPORTS_DIR=build/loops/signed_off/place PNR_CPUS=8-10 NUM_CORES=3
+   make tcl SCRIPT=flow/loop_report.tcl LOOP_STAGE=6_final REPORTS_DIR=build/loops/signed_off/routed \
+     PNR_CPUS=8-10 NUM_CORES=3
+
+The routed figures come from the flow's own extraction (the platform's RCX
+rules), not from the sign-off command, which extracts the layout afresh. The
+session gives the same block figures as the final stage's report (setup +9.6
+ps at SS, hold +5.9 ps at FF). On the layout before the supply mesh stage,
+the whole sign-off of run 017 gave +6.8 ps and +5.7 ps from its own
+extraction, against +10.8 ps and +5.9 ps from the flow's. The mesh moved the
+loops' figures below by 4.5 ps at most (lane 0's lane_ready path, 106.0 ps
+before). No loop path passes through a macro. The merge loops' entry paths
+include the shadows' read data, whose setup at SS rests on the typical-only
+SRAM views and is an estimate.
+
+============ ====== ======== ======= ===== ===== =============================== ===============================
+Loop         Stage  Setup SS Hold FF Depth Cells Bounding box                    Central box
+============ ====== ======== ======= ===== ===== =============================== ===============================
+select       placed 186.8    n/a     18    1282  (4.7, 86.7) to (50.5, 131.5)    (7.9, 110.3) to (32.2, 121.6)
+select       routed 160.8    39.8    19    1291  (4.7, 88.0) to (50.6, 131.2)    (8.0, 110.3) to (32.2, 121.6)
+merge lane 0 placed 366.0    n/a     11    644   (90.2, 23.5) to (95.0, 62.6)    (91.1, 27.4) to (94.4, 54.7)
+merge lane 0 routed 309.7    36.4    14    721   (90.2, 22.9) to (95.5, 63.2)    (91.0, 27.1) to (94.5, 54.7)
+merge lane 1 placed 256.2    n/a     12    624   (97.4, 22.4) to (115.7, 62.4)   (98.0, 25.5) to (101.4, 52.8)
+merge lane 1 routed 224.3    40.9    16    730   (96.9, 22.4) to (115.8, 62.4)   (97.8, 25.8) to (101.4, 52.8)
+merge lane 2 placed 309.1    n/a     11    627   (90.4, 96.7) to (94.7, 136.1)   (91.1, 100.0) to (94.4, 130.0)
+merge lane 2 routed 234.3    35.9    15    712   (90.4, 96.7) to (94.7, 136.6)   (91.1, 100.3) to (94.5, 130.0)
+merge lane 3 placed 302.1    n/a     13    653   (97.4, 93.4) to (108.5, 135.5)  (98.0, 97.1) to (101.4, 125.4)
+merge lane 3 routed 270.8    35.1    13    723   (97.4, 93.4) to (105.5, 135.5)  (98.0, 97.1) to (101.4, 126.0)
+merge lane 4 placed 286.6    n/a     13    643   (97.4, 150.7) to (114.4, 186.6) (97.7, 155.7) to (101.4, 183.2)
+merge lane 4 routed 269.2    35.0    13    731   (97.4, 150.7) to (114.9, 187.9) (97.7, 155.7) to (101.4, 182.9)
+============ ====== ======== ======= ===== ===== =============================== ===============================
+
+Slacks are in ps and boxes in um. The placement mode reports no hold,
+since hold is repaired only after the clock tree. Beside the earlier runs
+(runs 011 and 012 are unfenced placements of older RTL):
+
+============ ========== ========== ========== ========== ===========
+Loop         011 placed 012 placed 017 placed 017 routed 017 hold FF
+============ ========== ========== ========== ========== ===========
+select       93.0       166.1      186.8      160.8      39.8
+merge lane 0 250.8      235.4      366.0      309.7      36.4
+merge lane 1 245.0      198.4      256.2      224.3      40.9
+merge lane 2 256.0      350.2      309.1      234.3      35.9
+merge lane 3 269.6      274.0      302.1      270.8      35.1
+merge lane 4 230.9      286.9      286.6      269.2      35.0
+============ ========== ========== ========== ========== ===========
+
+From placement to the routed block the loops lost 17 to 75 ps, and every
+loop keeps at least 160 ps at SS. Most of the select loop's 26 ps is clock,
+since its launching register sees 281 ps of tree and the capturing one
+244 ps, with 18 ps of reconvergence credit. Hold at FF is 35 to 41 ps on
+every loop, on paths of one or two gates (a count into its room flag, and a
+run register through its own enable multiplexer). The fences keep the cells
+in place, so no box moved by more than 3 um. Timing repair after the clock
+tree and after global routing added 68 to 104 hold buffers to each merge
+loop, and in the select loop it replaced 29 gates with 36 remapped gates
+and 2 buffers.
+
+Inputs of the select loop
+-------------------------
+
+The lane_ready registers (``popped_valid``, ``read_valid`` and the mask FIFO
+count) stay in the expanders, outside the select loop's fence. We took the
+paths from them into the select loop's registers one lane at a time, with
+``crossbar.blocked`` and each lane's group register (``group_port`` and
+``group_slot_valid``), which the stepping B skip rule will read:
+
+=============================== ======== ===== =========== ========= =======
+Path into the select loop       Setup SS Depth Distance um Length um Hold FF
+=============================== ======== ===== =========== ========= =======
+lane_ready, lane 0              101.5    12    115.3       120.3     137.1
+lane_ready, lane 1              147.9    12    136.6       144.2     130.0
+lane_ready, lane 2              110.7    13    45.1        70.9      131.6
+lane_ready, lane 3              140.3    13    49.6        92.9      133.9
+lane_ready, lane 4              169.9    12    91.6        98.9      116.6
+``crossbar.blocked``            253.1    11    118.4       122.3     116.3
+group register, each lane       no path
+``crossbar.port_free``          absent
+store (ingress, sequencer port) 85.8     22    18.1        63.2      56.8
+=============================== ======== ===== =========== ========= =======
+
+The distance of the lane_ready registers does not matter in the base
+revision. The worst of them (lane 0, 115 um away) keeps 101.5 ps at SS,
+less than the loop itself but more than the store path from the ingress
+(85.8 ps), which stays the select loop's tightest input, while the block's
+worst path (9.6 ps) lies elsewhere. Of lane 0's path, ``popped_valid``
+takes 122 ps to drive its load and one buffer on the way 96 ps. Every
+lane_ready path keeps 116 ps or more of hold at FF.
+
+No path runs from the group registers into the select loop in the base
+revision, because the queue leaves ``lane_port`` unused. The layout has no
+``crossbar.port_free`` register either. Nothing reads it in the base
+revision, so synthesis removed it with the logic that forms its next value.
+
+Stepping B puts its skip term where blocked enters each lane's pop, so we
+measured the room at those gates. In every lane it is the C input of an
+AO221 gate of the select loop, at the east edge of its fence (x = 34 um).
+The skip term must settle there by the gate's required time. From the latest
+output of the lane's group register, that leaves the room below for the wire
+to the select loop, the multiplexer that picks the port's threshold bit and
+the gate. Times are in ps after the clock edge at the core_clk pin, and the
+distance runs from the farthest group register to the gate.
+
+==== ======== =============== ================= ===== ===========
+Lane Required blocked arrives group out settles Room  Distance um
+==== ======== =============== ================= ===== ===========
+0    683.8    430.7           375.7             308.1 127.0
+1    706.2    430.8           376.1             330.2 155.5
+2    705.5    431.0           383.1             322.4 116.3
+3    689.6    436.2           391.5             298.1 112.6
+4    708.7    431.8           368.0             340.7 111.2
+==== ======== =============== ================= ===== ===========
+
+As a yardstick, lane 0's lane_ready term leaves the same expander at 396 ps
+and reaches its pop gate at 587 ps through one buffer and one full adder,
+about 100 ps before the required time. A skip term with a port multiplexer
+as deep as that adder would keep about the same 100 ps, and each further
+gate level costs about 25 to 50 ps at SS. This is an estimate, because no
+stepping B logic was timed. The compare of the free credit against the
+threshold comes from registers and reaches the multiplexer's data inputs, so
+it stays off this path if the new ``port_free`` registers are placed beside
+the select loop.
+
+Report lines of the routed run:
+
+.. code-block:: text
+
+   block    setup 9.6 ps at slow  hold 5.9 ps at fast
+   select   cells  1291  registers  169  centroid (21.4 116.8)  spread 8.6 um
+   select   loop       setup   160.8 ps  depth 19  distance  30.5 um  length  69.4 um  queue.fifo_room[5]$_SDFF_PP1_/QN -> queue.fifo_room[1]$_SDFF_PP1_/D
+   select   loop       hold     39.8 ps  depth  1  distance   0.9 um  length   2.9 um  queue.region_count[59]$_SDFF_PP0_/QN -> queue.region_room[19]$_SDFF_PP1_/D
+   select   ready_0    setup   101.5 ps  depth 12  distance 115.3 um  length 120.3 um  lane[0].expander.popped_valid$_SDFF_PP0_/QN -> queue.fifo_count[7]$_SDFF_PP0_/D
+   select   group_0    setup no path
+   select   port_free  no registers
+   select   pop_0      required 683.8 ps  blocked 430.7 ps  group out 375.7 ps  room 308.1 ps  distance 127.0 um  _112016_/C (AO221x1_ASAP7_75t_L)
+   merge_2  loop       setup   234.3 ps  depth 15  distance  35.9 um  length  46.9 um  lane[2].reassembler.run_slot[2]$_DFFE_PP_/QN -> lane[2].reassembler.run_word[19]$_DFFE_PP_/D
+   merge_2  loop       hold     35.9 ps  depth  2  distance   0.0 um  length   3.2 um  lane[2].reassembler.run_orig[59]$_DFFE_PP_/QN -> lane[2].reassembler.run_orig[59]$_DFFE_PP_/D
+
 Not checked
 -----------
 
-- All figures are placement estimates with ideal clocks. Clock skew,
-  routed parasitics and hold have not been looked at for the loops.
+- The figures of runs 011 and 012 and of the fenced and unfenced
+  placements are placement estimates with ideal clocks. Only run 017 was
+  timed after routing.
+- The routed figures rest on the flow's own extraction. The sign-off
+  command's extraction was not used for the loops. On run 017 before the
+  supply mesh stage it gave the whole block 4 ps less setup slack than the
+  flow's.
 - The shadow read data enters the merge loop from a macro whose Liberty
   view is typical only, with the 10% derate of the constraints in place of
   a slow view. Every path from the shadows is therefore an estimate.
@@ -271,7 +433,12 @@ Not checked
   moved by up to 94 ps and by tens of um between the runs, so one pair of
   runs cannot separate the restructuring from placement variation in the
   select loop's slack. Its depth (23 to 12) depends far less on placement.
-- Only the slow corner and the func mode were reported, and neither RTL
-  went beyond placement for this record.
+- Setup was reported at the slow corner and hold at the fast corner, in
+  the func mode only. Hold at the slow corner, the typical corner and the
+  shift mode were not reported for the loops. Neither RTL of runs 011 and
+  012 went beyond placement for this record.
 - The fenced and unfenced placements were each made once. The lane_ready
   registers in the expanders are still outside the select loop's fence.
+- The room for the stepping B skip term is measured at the base
+  revision's pop gates. No stepping B logic was placed or timed, and the
+  ``port_free`` registers that the rule reads are not in the base layout.
