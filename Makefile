@@ -48,7 +48,8 @@ $(eval $(call digest,5_1_global_route,$(RESULTS_DIR)/4_2_cts_repair.odb flow/glo
 $(eval $(call digest,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb flow/detail_route.tcl $(flow_common),$(route_settings),$(RESULTS_DIR)/5_1_global_route.odb))
 $(eval $(call digest,5_3_eco,$(RESULTS_DIR)/5_2_route.odb flow/hold_eco.tcl $(flow_common),$(eco_settings),$(RESULTS_DIR)/5_2_route.odb))
 $(eval $(call digest,5_4_fill,$(RESULTS_DIR)/5_3_eco.odb flow/fill.tcl $(flow_common),$(fill_settings),$(RESULTS_DIR)/5_3_eco.odb))
-$(eval $(call digest,6_final,$(RESULTS_DIR)/5_4_fill.odb flow/final.tcl flow/report.tcl $(flow_common),$(final_settings),$(RESULTS_DIR)/5_4_fill.odb))
+$(eval $(call digest,5_5_mesh,$(RESULTS_DIR)/5_4_fill.odb flow/supply_mesh.tcl $(flow_common),$(mesh_settings),$(RESULTS_DIR)/5_4_fill.odb))
+$(eval $(call digest,6_final,$(RESULTS_DIR)/5_5_mesh.odb flow/final.tcl flow/report.tcl $(flow_common),$(final_settings),$(RESULTS_DIR)/5_5_mesh.odb))
 
 $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.digest
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
@@ -78,6 +79,8 @@ $(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_3_eco.digest
 	$(PNR_RUN) flow/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 $(RESULTS_DIR)/5_4_fill.odb: $(RESULTS_DIR)/5_4_fill.digest
 	$(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOG_DIR)/5_4_fill.log
+$(RESULTS_DIR)/5_5_mesh.odb: $(RESULTS_DIR)/5_5_mesh.digest
+	$(PNR_RUN) flow/supply_mesh.tcl 2>&1 | tee $(LOG_DIR)/5_5_mesh.log
 $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.digest
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 
@@ -134,6 +137,20 @@ routed-checks: final
 	  --lef $(TARGET_LEFS) --only macros,pins,layers,cells,vt,scan,chains
 	python3 checks/flow_slack.py $(REPORTS_DIR)/6_final.txt --hold --wiring --drc $(REPORTS_DIR)/6_final.drc.rpt
 
+# Static drop with each rail fed only at points of a 21.6 um grid on its M9
+# straps, as a chip grid with one contact a rail and pitch would feed it.
+POINT_FEED_PITCH := 21.6
+POINT_FEED_FIRST_Y := 10.8
+define point_feed_run
+	python3 signoff/point_feeds.py --config $(2) --def $(3)/6_final.def --pitch $(POINT_FEED_PITCH) \
+	  --first-y $(POINT_FEED_FIRST_Y) --out build/point_feeds/$(1)/$(notdir $(2))
+	$(SIGNOFF) run build/point_feeds/$(1)/$(notdir $(2)) --only power,ir --out build/signoff/$(1)_points
+endef
+
+.PHONY: ir-points
+ir-points: final
+	$(call point_feed_run,mlb,$(SIGNOFF_CONFIG),$(RESULTS_DIR))
+
 check-selftest: scan-shift-selftest xprop-selftest
 	bash tests/check_targets_selftest.sh
 	bash tests/check_flow_slack_selftest.sh
@@ -171,3 +188,6 @@ signoff: gds routed-checks targets scan-shift xprop equiv
 model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash model/protocol/run.sh
+
+# STEPPING B AND HAND-OFF VIEWS
+include $(sort $(wildcard eco/*.mk)) $(wildcard flow/views.mk)

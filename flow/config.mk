@@ -162,6 +162,12 @@ eco_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT RCX_RULES E
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 fill_settings := FILL_CELLS
 
+# SUPPLY MESH
+# M8 and M9 pairs every 5.4 um, filled in after routing (see
+# flow/supply_mesh.tcl and runs/011-supply-mesh.rst).
+export SUPPLY_MESH_PITCH := 5.4
+mesh_settings := SUPPLY_MESH_PITCH
+
 # FINAL
 final_settings := FILL_CELLS RCX_RULES
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_checkpoint 5_4_fill 1
+read_checkpoint 5_5_mesh 1
 set block [ord::get_db_block]
 
 # RESULTS
