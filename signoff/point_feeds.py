@@ -20,16 +20,19 @@ def strap_centres(def_text, net):
     entry = re.search(r"^\s*- %s \+ NET %s .*?;" % (net, net), pins, re.M | re.S)
     if not entry:
         sys.exit(f"point_feeds: no pin {net} in the DEF")
-    origin = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N", entry.group(0))
-    if not origin:
-        sys.exit(f"point_feeds: pin {net} is not placed with orientation N")
-    ox, oy = int(origin.group(1)), int(origin.group(2))
-    shapes = re.findall(r"\+ LAYER M9 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry.group(0))
+    shapes = []
+    for port in re.split(r"\+ PORT", entry.group(0))[1:]:
+        origin = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\b", port)
+        if not origin:
+            sys.exit(f"point_feeds: a port of {net} is not placed with orientation N")
+        ox, oy = int(origin.group(1)), int(origin.group(2))
+        for x0, y0, x1, y1 in re.findall(r"\+ LAYER M9 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+            shapes.append((ox + int(x0), oy + int(y0), ox + int(x1), oy + int(y1)))
     if not shapes:
         sys.exit(f"point_feeds: pin {net} has no M9 shape")
-    centres = sorted((ox + (int(x0) + int(x1)) / 2) / units for x0, _, x1, _ in shapes)
-    bottom = min(oy + int(y0) for _, y0, _, _ in shapes) / units
-    top = max(oy + int(y1) for _, _, _, y1 in shapes) / units
+    centres = sorted(set((x0 + x1) / 2 / units for x0, _, x1, _ in shapes))
+    bottom = min(y0 for _, y0, _, _ in shapes) / units
+    top = max(y1 for _, _, _, y1 in shapes) / units
     return centres, bottom, top
 
 
