@@ -173,45 +173,138 @@ yet.
 Hand-off views
 ==============
 
+``make views-mlb`` writes the views of the base revision from its routed
+layout in ``build/flow`` into ``build/views/mlb``, and ``make views-mlb_b``
+does the same for stepping B from ``build/b/flow`` into ``build/views/mlb_b``.
+``make views`` writes both. The layout itself is not rebuilt, so ``make gds``
+(or the stepping B target) must have run first, and a revision whose layout
+lacks a file stops with that file's name. No view is committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 36 30
+   :widths: 12 22 34 32
 
    * - View
-     - Target
      - File
-     - State
-   * - Routed DEF
-     - ``make final``
-     - build/flow/6_final.def
-     - Built.
-   * - Netlist
-     - ``make final``
-     - build/flow/6_final.v, fillers left out
-     - Built.
-   * - SPEF
-     - ``make final``
-     - build/flow/6_final.spef
-     - Built, one extraction read at both corners.
+     - Rests on
+     - Made by
    * - GDS
-     - ``make gds``
-     - build/flow/6_final.gds
-     - Built. The two fake macros have no layout, so their cells are empty.
-   * - SDC
-     - none
-     - constraints/mlb_func.sdc, constraints/mlb_shift.sdc
-     - Source files. No target writes a view for the chip yet.
+     - ``mlb.gds``
+     - The layout's GDS merge. The two fake macros are empty cells.
+     - Copy of ``6_final.gds``.
+   * - Netlist
+     - ``mlb.v``
+     - The routed database, fillers left out.
+     - Copy of ``6_final.v``.
+   * - DEF
+     - ``mlb.def``
+     - The routed database.
+     - Copy of ``6_final.def``.
    * - LEF
-     - none
-     - none
-     - Not built yet.
+     - ``mlb.lef``
+     - The routed database: die size, every signal pin with its layer and
+       shape, VDD and VSS on the M9 straps.
+     - ``flow/views_lef.tcl``.
    * - Liberty
-     - none
-     - none
-     - Not built yet.
+     - ``mlb_SS.lib``, ``mlb_TT.lib``, ``mlb_FF.lib``
+     - The routed block with that corner's SPEF and
+       ``constraints/mlb_views.sdc``, func mode. The SRAM macros' typical
+       views.
+     - ``flow/views_timing.tcl``, one session for each corner.
+   * - SPEF
+     - ``mlb_SS.spef``, ``mlb_TT.spef``, ``mlb_FF.spef``
+     - The routed wires and the kit's one set of extraction rules.
+     - ``flow/views_timing.tcl``, in the same session as the corner's
+       Liberty.
+   * - SDC
+     - ``mlb_func.sdc``, ``mlb_shift.sdc``
+     - ``constraints/mlb_func.sdc`` and ``constraints/mlb_shift.sdc`` read on
+       the routed block with both corners loaded.
+     - ``flow/views_sdc.tcl``, written back by the timer.
 
-``make flow`` builds everything through the GDS and the pictures. None of
-these files are committed, and each is rebuilt from the checkout.
+Stepping B's files are named ``mlb_b`` in place of ``mlb``. The cell and
+the macro are called ``mlb`` in both revisions, so the chip reads one
+revision's views at a time.
+
+Liberty corners
+---------------
+
+The SS view is at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V
+and 0 C, each with the LVT and SLVT cells of its corner and the macros'
+typical views. The SRAM macros have typical views only, so every figure of
+these views that rests on them is an estimate. The kit has a single set of
+extraction rules, so the three SPEF files carry the same resistance and
+capacitance, as in the block's own sign-off.
+
+Each corner is written in a session of its own, so that no figure of one
+corner reaches another's view. The views SDC reads the func constraints
+without their ``set_driving_cell`` lines, so that the clock port's driver is
+not counted into every arc, and keeps their clocks, budgets, loads, derates
+and exceptions.
+
+Using the views
+---------------
+
+* The setup and hold arcs already hold the block's derates (5%, and 10% on
+  the macros), because a check sets late data against an early clock and no
+  single factor at the chip can rebuild it. The clock-to-output and clock
+  tree arcs hold none, so the chip's own 5% on cell delays completes them.
+  The chip must not derate the block's checks again (``-cell_check``).
+* The chip times the block with propagated clocks. With an ideal clock the
+  timer takes the block's clock tree delay off its output arcs.
+* The Liberty views hold the func mode. Shift mode is timed from
+  ``mlb_shift.sdc`` with the netlist and SPEF.
+* The LEF closes M1 to M8 over the whole block except for a window around
+  each signal pin (M4 on the west and east edges, M5 on the north edge), and
+  closes M9 between the VDD and VSS pins. The chip therefore routes no signal
+  over the block, and its M9 grid meets the block only on the block's straps.
+* The SDC files name the register whose clock arrival the port budgets
+  count from, so they need no helper of the sign-off installation. The
+  reasons for each exception are in ``constraints/``.
+
+View check
+----------
+
+``make views-check`` times each revision's netlist and SPEF again at each
+corner with the views SDC, and sets the worst path's figures beside the
+Liberty arcs (``checks/view_arcs.tcl`` and ``checks/view_arcs.py``). It takes
+an input and an output of each kind of port: ``word_in0_valid``,
+``word_out0_valid``, ``gate_in3_valid``, ``gate_out3_valid[0]``,
+``reg_wdata[0]`` and ``reg_ack``. Inputs give setup and hold against their
+clock, and outputs the late and early clock-to-output with the chip's 5%
+derate, each rising and falling, at the ports' ideal slew and the SDC's load.
+A difference over 3 ps fails, as does a missing pin, timing section or block
+figure, a clock port with an arrival of its own (a driving cell back in the
+views SDC), or a timing run that does not finish. ``make
+views-check-selftest`` damages copies of the mlb views in eight ways and
+expects each to fail.
+
+``make views-mlb views-check-mlb`` on the base layout of commit 66d0260
+gave these largest differences, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Setup and hold
+     - Late clock-to-output
+     - Early clock-to-output
+   * - SS
+     - 0.01
+     - 0.64 (``word_out0_valid``)
+     - 0.28 (``word_out0_valid``)
+   * - TT
+     - 0.01
+     - 0.56 (``word_out0_valid``)
+     - 0.26 (``word_out0_valid``)
+   * - FF
+     - 0.00
+     - 0.50 (``word_out0_valid``)
+     - 0.10 (``gate_out3_valid[0]``)
+
+The check leaves out the LEF, the minimum period and pulse width arcs, and
+slews and loads other than the SDC's. It has not been run on stepping B.
 
 
 Not signed off
