@@ -297,10 +297,11 @@ Every fix is in the specification.
        their subtractors. Stepping B as first written read it, and the ECO
        would have had to rebuild it (about 210 cells) beside the rule itself.
      - high
-     - Stepping B adds one flop a port, set when the next cycle's free credit
-       (next-state limit and outstanding count) is below the next-state
-       threshold. The rule reads only flops, and the free credit is the one
-       the grant uses in the same cycle.
+     - Stepping B adds one flop a port, set when the port's free credit is
+       below the next-state threshold. The rule reads only flops. The free
+       credit is the grant's figure one cycle late, because a flag formed from
+       the next-state count would hang a comparator on the outstanding
+       update, which ends 57 ps before the clock on the routed base.
      - stepping B bench (skip_threshold), ECO cell count
    * - 36
      - A lane is skipped while its group register holds a group for a short
@@ -357,7 +358,9 @@ Every fix is in the specification.
        the previous cycle's limit, which differs from the grant's figure in
        the cycle after a CREDIT_LIMIT write.
      - low
-     - Closed by row 35: the rule and the grant use the same figure.
+     - The rule uses the grant's figure one cycle late in every case (row
+       35), so a limit write counts for the grant from w+1 and for the rule
+       from w+2, as the specification states.
      - skip_threshold (limit raised and lowered)
    * - 43
      - Software could tell the revisions apart only by writing T, which

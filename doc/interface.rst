@@ -634,12 +634,12 @@ fields. Its ports and pins are the base revision's.
 * With T = 0, the reset value, every port behaves as in the base revision in
   every cycle.
 * With T from 1 to 15, a lane takes no new event from the queue in a cycle in
-  which its group register holds a group whose port has fewer than T free
-  credits. The other lanes go on. In the base revision every lane stops in
-  the cycle after any group lacks credit. Free credit is the port's limit
-  minus the events sent on it and not yet credited, as the bridge counts them
-  (see Gate-side ports), and it is the figure that the port's grant uses in
-  the same cycle.
+  which its group register holds a group whose port had fewer than T free
+  credits in the cycle before. The other lanes go on. In the base revision
+  every lane stops in the cycle after any group lacks credit. Free credit is
+  the port's limit minus the events sent on it and not yet credited, as the
+  bridge counts them (see Gate-side ports), which is the figure that the
+  port's grant uses one cycle earlier.
 * Events of one net still leave in the order they were accepted, and
   seq_done_valid and seq_idle still wait for every event of the granted delta.
 * ID bits [7:0] read 0x02, where the base revision reads 0x01. CONTROL bits
@@ -732,10 +732,11 @@ Where requests meet
        follows exactly one of the two rules.
    * - A skipped lane and a credit return on its port (stepping B)
      - A credit that arrives in cycle a raises the port's free credit from
-       cycle a+2. The lane takes its next event in the first cycle in which
-       its group register is empty, or holds a group whose port then has T or
-       more free credits.
-   * - A lane's group granted in a cycle in which its port has fewer than T
-       free credits (stepping B)
-     - The lane is skipped in that cycle, because the group is still in its
-       register, and pops again in the next cycle if it is ready.
+       cycle a+2, and the rule sees it from a+3. The lane takes its next event
+       in the first cycle t in which its group register is empty, or holds a
+       group whose port had T or more free credits in t-1.
+   * - A lane's group granted in a cycle t in which its port was short in
+       t-1 (stepping B)
+     - The lane is skipped in t, because the group is still in its register,
+       and pops again in t+1 if it is ready and its group register is empty
+       or its new group's port was not short in t.

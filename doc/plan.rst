@@ -1012,17 +1012,19 @@ cycle t:
 * T = 0. The base rule holds unchanged: no lane pops in a cycle in which
   blocked_q is set. Every port trace is the base revision's, cycle for cycle.
 * T from 1 to 15. blocked_q is ignored. Lane l is skipped in cycle t exactly
-  when its group register holds a group in t and that group's port has fewer
-  than T free credits in t. A skipped lane does not pop in t. Every other lane
-  pops as before, when its FIFO in the selected bucket holds an entry and the
-  lane is ready.
+  when its group register holds a group in t and that group's port had fewer
+  than T free credits in cycle t-1. A skipped lane does not pop in t. Every
+  other lane pops as before, when its FIFO in the selected bucket holds an
+  entry and the lane is ready.
 
-The free credit of port p in cycle t is ``limit[p] - outstanding[p]``, or zero
-when that is negative, with both values as they stand in t. It is the same
-figure that the crossbar's grant uses in t (see Crossbar), so a limit written
-in cycle w counts from w+1 for both. The group is the one in the lane's group
+The free credit of port p in a cycle is ``limit[p] - outstanding[p]``, or zero
+when that is negative, with both values as they stand in that cycle. It is the
+figure that the crossbar's grant uses (see Crossbar), and the rule takes it one
+cycle later: a grant in cycle t-1 and a credit subtracted at the end of t-1
+show in the rule from t+1, and a limit written in cycle w counts for the grant
+from w+1 and for the rule from w+2. The group is the one in the lane's group
 register in t, so a lane is also skipped in the cycle in which its group is
-granted, if the port's free credit in t is below T.
+granted, if its port was short in t-1.
 
 A lane whose group register is empty is never skipped, because it has no
 current port. Its next group can go to any port, and the map decides that
@@ -1055,7 +1057,8 @@ group waits, and throughput falls.
 Since a credit limit is at least 16 and the threshold at most 15, a port with
 nothing outstanding always has enough free credit. A lane is therefore
 skipped only while the gate array owes credits for its port, and its group is
-granted once returned credits cover it. If the gate array never returns them,
+granted once returned credits cover it. A credit that arrives in cycle a is
+subtracted at the end of a+1, so the rule sees it from a+3. If the gate array never returns them,
 the lane waits, as the whole queue waits in the base revision.
 
 Threshold register
@@ -1097,9 +1100,10 @@ The rule reads registers that the base revision keeps: each lane's group
 valid bit and group port (in the expanders) and blocked_q. The base RTL's
 free credit register is removed by synthesis (see Crossbar), so stepping B
 adds one flop a port, ``port_short``, set at the end of cycle t-1 when the
-free credit of cycle t, worked out from the next-state limit and outstanding
-count, is below the next-state threshold. The select loop then reads only
-flops: ``skip[l] = T == 0 ? blocked_q : group_valid[l] && port_short[group_port[l]]``
+port's free credit in t-1 is below the threshold that stands in t (the
+next-state threshold). The flag is formed from the limit and outstanding
+registers, clear of the grant, whose outstanding update already ends within
+60 ps of the clock. The select loop then reads only flops: ``skip[l] = T == 0 ? blocked_q : group_valid[l] && port_short[group_port[l]]``
 takes the place of blocked_q in lane l's pop.
 
 The ECO adds the four threshold flops and the eight port_short flops on
