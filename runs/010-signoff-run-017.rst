@@ -76,3 +76,12 @@ Notes that stand:
 - The one surviving mutant keeps lane 0's clock running, which costs power
   and shows at no port.
 - Two compare points of the RTL check rest on random cycles, not a proof.
+
+Later notes:
+
+- In ``runs/runs.csv`` run 017 carries commit 5aaf369, the commit whose tree
+  made it. Run 022 rebuilt it byte for byte from commit 639b91c.
+- The configuration of run 021 can now be rebuilt: ``signoff/point_feeds.py``
+  writes the same 63 points a rail from the DEF of the layout before the
+  supply mesh stage (``build/flow/5_4_fill.def``). The mesh that followed is
+  in ``runs/011-supply-mesh.rst``.

@@ -15,9 +15,12 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 014,final-scan-by-leaf-hold-5-eco,uncommitted,final,7.2,0,6.4,0,0,17744,86683
 015,place-fixed-outline-no-fences,uncommitted,place,4.7,0,-6.6,0,,17262,81932
 016,final-grid-fences-margin-0,uncommitted,final,-1.6,-1.6,5.7,0,0,17858,87697
-017,final-grid-fences-margin-10,uncommitted,final,10.8,0,5.9,0,0,17945,88344
+017,final-grid-fences-margin-10,5aaf369,final,10.8,0,5.9,0,0,17945,88344
 018,signoff-whole-on-010,2197430,signoff,4.5,0,9.8,0,0,18898,101510
 019,signoff-whole-on-017,5aaf369,signoff,6.8,0,5.7,0,0,17945,88344
 020,signoff-whole-on-017-rows-removed,0d5813d,signoff,6.8,0,5.7,0,0,17945,88344
 021,ir-point-feeds-on-017,0d5813d,signoff power and ir only,,,,,,17945,88344
 022,make-signoff-clean-clone,639b91c,signoff,6.8,0,5.7,0,0,17945,88344
+023,final-supply-mesh,66d0260,final,9.6,0,5.9,0,0,17945,88344
+024,ir-point-feeds-supply-mesh,66d0260,signoff power and ir only,,,,,,17945,88344
+025,signoff-whole-supply-mesh,66d0260,signoff,5.8,0,5.8,0,0,17945,88344
