@@ -4,10 +4,11 @@ Canvasback-MLB integration notes
 
 Canvasback-MLB is hardened flat as one block, top module ``mlb``, and the chip
 places four copies, one for each evaluation quadrant. Each copy has five lanes
-and 16 SRAM macros inside. The floorplan of run 010 gives a die of 142.452 x
-197.640 um with a core of 138.132 x 193.320 um, 2.16 um in from each edge.
-Port behaviour is in *Canvasback-MLB ports and registers*, and the rules
-behind it are in the specification.
+and 16 SRAM macros inside. The die is 142.668 x 197.91 um with a core of
+138.348 x 193.59 um, 2.16 um in from each edge, fixed at the RTL freeze.
+Two revisions share this outline, pins and grid: the base revision (``mlb``)
+and stepping B (``mlb_b``). Port behaviour is in *Canvasback-MLB ports and
+registers*, and the rules behind it are in the specification.
 
 
 Pins
@@ -40,14 +41,14 @@ Pins
      - Anywhere along the edge, placed by the pin placer.
    * - Supply
      - VDD, VSS
-     - 2
+     - 25 shapes each
      - M9
-     - Seven straps for each net, 1.6 um wide across the full core height
-       and 21.6 um apart.
+     - Straps 1.6 um wide over the full core height, one pair every 5.4 um
+       (VDD centred at x = 8.76 + 5.4 k um, VSS at x = 6.16 + 5.4 k um).
 
 Every signal port is buffered inside the block. Signals use M1 to M7 and the
-block's own supply mesh takes M8 and M9, so the chip should route no signal
-over the block.
+block's own supply mesh takes M8 and M9, so the chip routes no signal over the
+block. The pins are the same in both revisions.
 
 
 Clocks and constraints
@@ -80,11 +81,39 @@ both of which read ``constraints/mlb_common.sdc``.
   this bound on the crossings into and out of the block.
 * core_rst_n and reg_rst_n feed only their synchronizers. They are bounded to
   900 ps with no hold check, and the clocks must run while either is low.
-* Port delays count from the mean clock arrival at the block's registers. In
-  run 010 core_clk reaches its registers 217 ps or more after the pin at SS
-  and the last macro clock pin at 295 ps, while reg_clk arrives after 69 to 82
-  ps. The SDC takes the mean through a helper of the sign-off installation,
-  which the chip team needs as well, or replaces with these figures.
+* Port delays count from the mean clock arrival at the block's port
+  registers. The chip's clock tree must deliver core_clk to the block's pin
+  so that this arrival lines up with its own launch and capture.
+
+.. list-table:: Clock arrival inside the block, whole sign-off of run 025
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Port registers, mean
+     - Port registers, spread
+     - All sinks
+   * - core_clk
+     - SS
+     - 260 ps
+     - 16 ps
+     - 233 to 317 ps (the macros last)
+   * - core_clk
+     - TT
+     - 193 ps
+     - 12 ps
+     -
+   * - core_clk
+     - FF
+     - 156 ps
+     - 9 ps
+     -
+   * - reg_clk
+     - SS
+     - 68 ps
+     - 0.4 ps
+     - 62 to 74 ps
 
 .. list-table:: Port budgets in func mode
    :header-rows: 1
@@ -109,38 +138,55 @@ both of which read ``constraints/mlb_common.sdc``.
 
 The gate array's arbitration spends the rest of each gate-side cycle, so the
 block leaves only about 290 ps inside for the pin wire and the flop. In shift
-mode every port has 4 ns at 10 ns, and scan_in[15] and scan_out[15] are timed
-on reg_clk. The other fifteen chains run on core_clk. Inputs are assumed to be
-driven by a BUFx4 and outputs to load 4 fF, or 6 fF on the gate-side outputs.
+mode every port has 4 ns at 10 ns. Inputs are assumed to be driven by a BUFx4
+and outputs to load 4 fF, or 6 fF on the gate-side outputs.
+
+Hold margin in the chip's timing
+--------------------------------
+
+The block's own worst hold slack is +5.8 ps at FF beyond the 8 ps hold
+uncertainty (run 025), and the hold ECO leaves every end at 3 ps or more in
+the flow's own extraction. Flat timing of a chip has read hold inside a block
+of this kit 4 to 6 ps worse than the block alone, from the chip's clock
+arrival and wiring around the block. The chip should therefore time the
+block's inner paths flat at FF with its full 8 ps of hold uncertainty and
+keep at least 0 ps there, and report back any end under +2 ps, which the
+block can mend with hold buffers in its own ECO stage.
 
 
 Resets
 ======
 
 core_rst_n is the quadrant's link reset, and the block expects its neighbours
-to be reset with it.
+to be reset with it. Each reset pin may change at any time. The block
+synchronizes it in its own domain, and the clocks must run while it is low.
 
-* Gate array. Its side of all eight gate-side ports is reset with the block.
-  It then holds no inbound credit, treats no outbound event as outstanding,
-  and returns outbound credits only for groups received after the reset. It
-  sends nothing on gate_in until credits arrive, which happens only after the
-  first grant.
-* Sequencer. Its state for this bridge is reset too. It grants the delta that
-  was open again once seq_grant_ready rises, and that grant sets the window
-  base. After it, grants must be consecutive deltas. seq_sent falls no later
-  than each grant handshake, and the next grant waits for the done handshake,
-  seq_idle from every bridge, and a drained gate array (see *Canvasback-MLB
-  ports and registers*, section Sequencer handshake).
+* Order. Assert core_rst_n to the block, the gate array's side of the eight
+  gate-side ports and the sequencer's state for this bridge together. Release
+  them in any order. The block takes 128 core cycles after the release for
+  its sweep and shows nothing on its ports meanwhile.
+* Gate array. It then holds no inbound credit, treats no outbound event as
+  outstanding, and returns outbound credits only for groups received after
+  the reset. It sends nothing on gate_in until credits arrive, which happens
+  only after the first grant. It must return outbound credits as it takes
+  events, not at the end of a delta, and never exceed the inbound credits it
+  was given.
+* Sequencer. It grants the delta that was open again once seq_grant_ready
+  rises, and that grant sets the window base. After it, grants must be
+  consecutive deltas. seq_sent falls no later than each grant handshake, and
+  the next grant waits for the done handshake, seq_idle from every bridge,
+  and a drained gate array (see *Canvasback-MLB ports and registers*, section
+  Sequencer handshake).
 * Engines. Word events that the block accepted before the reset and had not
   yet sent are lost. The first word on each slot afterwards sends every bit
   within its width.
 * Register host. A core reset returns every register to its reset value and
-  clears every map entry. The host must load NET_BASE, RETURN_BASE, CONTROL,
-  the credit limits and the maps again. The block does not hold its word ports
-  for this, so the chip must keep the engines' words (or the sequencer's
-  first grant) back until the load is done. An access that the core side had
-  acknowledged before the reset completes, and any other is performed after
-  the sweep.
+  clears every map entry, and in stepping B it returns the threshold to 0.
+  The host must load NET_BASE, RETURN_BASE, CONTROL, the credit limits and
+  the maps again. The block does not hold its word ports for this, so the
+  chip must keep the engines' words (or the sequencer's first grant) back
+  until the load is done. An access that the core side had acknowledged
+  before the reset completes, and any other is performed after the sweep.
 
 After reg_rst_n alone the register front end takes no request while the reset
 is applied, and reg_ack falls. An access in flight is then either finished
@@ -153,21 +199,43 @@ Power
 =====
 
 The chip's grid lands on the block's M9 straps, which are its only supply
-pins. Inside, M9 at 21.6 um and M8 at 10.8 um form a mesh for each net, with
-straps on M7, M6 and M5 and rails on M1 and M2. The macros' supply pins are
-on M4, under M5 straps of their own every 2.16 um.
+pins. Inside, M9 and M8 form a mesh with one pair of straps every 5.4 um on
+each layer, over M7 straps every 10.8 um, M6 and M5 straps every 5.4 um and
+rails on M1 and M2. The macros' supply pins are on M4, under M5 straps of
+their own every 2.16 um.
 
-The requirement allows 3% static drop on each rail (19 mV at 0.63 V), measured
-from the chip's supply to any cell, so the chip's grid and the block share it.
-Sign-off checks the block against the full 3% from its M9 pins, with an
-assumed 3 mW a macro added to what the macros' Liberty views give (131 mW of
-the 165 mW on the sustained workload are in the macros, an estimate). Fed
-along the full length of its seven M9 straps a net, the routed block of run
-017 drops 1.74% at worst. Fed instead at points every 21.6 um along each
-strap, VDD drops 3.20% (a power and drop check of run 017 with those sources),
-so the chip's grid must contact the straps at a finer pitch than that, or
-along their length. The split of the 3% between the two levels is not agreed
-yet.
+The requirement allows 3% static drop on each rail (21 mV at the 0.70 V of
+the typical corner that sign-off uses), measured from the chip's supply to
+any cell, so the chip's grid and the block share it. Sign-off checks the block
+against the full 3% from its M9 pins, with an assumed 3 mW a macro added to
+what the macros' Liberty views give (165 mW on the sustained workload at TT,
+131 mW of it in the macros, an estimate).
+
+.. list-table:: Static drop of the base revision, worst cell, estimate
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Feed
+     - VDD
+     - VSS
+   * - Along the full length of every M9 strap (run 025, sign-off)
+     - 1.06%
+     - 1.26%
+   * - At points every 21.6 um in x and y on the straps at
+       x = 8.76 + 21.6 i um (VDD) and 6.16 + 21.6 i um (VSS), from y = 10.8 um,
+       63 points a rail (run 024)
+     - 1.81%
+     - 1.59%
+
+Feed rule. The chip's grid must contact every rail at least at the points of
+the second row, or more densely, for the block's drop to stay within 1.9%.
+That leaves 1.1% of the 3% for the chip's own grid from its bumps to the
+block's straps. A coarser feed is not covered by these figures.
+
+Each rail carries 236 mA on the workload at TT. Fed along the straps, the
+current that a strap takes from the chip is at most 32 mA on VDD (mean 9.4
+mA) and 17 mA on VSS. The kit gives no current density limit for M8 and M9,
+and none was checked.
 
 
 Hand-off views
@@ -307,20 +375,63 @@ The check leaves out the LEF, the minimum period and pulse width arcs, and
 slews and loads other than the SDC's. It has not been run on stepping B.
 
 
-Not signed off
-==============
+Scan
+====
 
-The block is not signed off. Run 010 routed with no router violation and met
-its own extracted timing (+2.9 ps setup at SS, +10.5 ps hold at FF), but
-sign-off's slack and electrical checks have not yet passed on it. The
-following are open:
+Both revisions have full scan with 16 chains, shifted at 100 MHz (10 ns) in
+the shift mode, with scan_en high. Chain k runs from scan_in[k] to
+scan_out[k]. Chains 0 to 14 hold the core_clk flops, and chain 15 holds the
+91 flops of the register front end on reg_clk, so no chain crosses clock
+domains. The scan flops have only an inverting output, so a chain inverts
+its data at every flop. ``build/flow/scan_chains.txt`` lists each chain's
+flops in shift order, and the DEF holds a SCANCHAINS section.
 
-* sign-off timing, DRC, LVS, power and static IR drop on the routed block,
-* 101,510 placed cells, more than 25% above the planned 80,000, mostly hold
-  buffers on the scan inputs,
-* the LEF and Liberty views and a chip-level SDC,
-* the split of the static drop between the block and the chip,
-* the stepping B revision.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-Every figure that rests on the macros' typical-only views (their timing and
-power) is an estimate.
+   * - Chains
+     - Base revision
+     - Stepping B
+   * - 0 to 14 (core_clk)
+     - 1,018 flops each
+     - as the base, with the twelve new flops spread over the chains
+       (see Revisions)
+   * - 15 (reg_clk)
+     - 91 flops
+     - 91 flops
+
+The project's scan shift simulation shifts a pattern through every chain of
+the routed netlist and checks it at scan_out. No ATPG patterns are made here.
+
+
+Revisions
+=========
+
+Stepping B changes one rule of the queue's select loop: with a nonzero skip
+threshold T in CONTROL bits [11:8], a lane whose waiting group's port is
+short of credit is skipped, where the base revision stalls every lane after
+any group lacks credit. With T = 0, the reset value, stepping B behaves as
+the base revision at every port in every cycle. The pins, outline, grid,
+clocks and constraints are the same, and only the block's contents differ.
+
+* The chip picks one revision by the views it reads: ``build/views/mlb`` or
+  ``build/views/mlb_b``. Both name their cell ``mlb``, so one chip holds one
+  revision.
+* Software reads ID bits [7:0]: 0x01 for the base revision, 0x02 for stepping
+  B. In stepping B it enables the rule by writing T, with a read-modify-write
+  of CONTROL, since lane_enable shares the register. We recommend T from 4 to
+  8 (see the specification, section Stepping B).
+* Stepping B was made as an ECO on the routed base database, so both
+  revisions keep the same clock tree, macros and cell placement apart from
+  the ECO's cells.
+
+
+Sign-off status
+===============
+
+The base revision is signed off: the whole sign-off of run 025 (commit
+66d0260, the layout of run 017 with the supply mesh) gave SIGNOFF PASS, with
++5.8 ps of setup at SS and +5.8 ps of hold. Every figure that rests on the
+macros' typical-only views (their timing and power, and so the drop) is an
+estimate.
