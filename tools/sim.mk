@@ -55,3 +55,21 @@ sim-four-state: $(SIM_DIR)/files.f
 	done; \
 	echo "$$failures failed"; \
 	[ $$failures -eq 0 ]
+
+# CLOCK GATE BENCH
+# This bench reads each lane's gated clock inside the design, so it runs on the RTL only.
+GATE_DIR := $(SIM_DIR)/clock_gates
+GATE_TOP := mlb_clock_gate_tb
+GATE_FILES = $(filter-out tb/mlb_tb.sv,$(SIM_FILES))
+
+.PHONY: sim-clock-gates
+
+$(GATE_DIR)/verilator/$(GATE_TOP): $(GATE_FILES)
+	@mkdir -p $(@D)
+	$(SIM_VERILATOR) $(filter-out --top-module $(SIM_TOP),$(SIM_VERILATOR_FLAGS)) --top-module $(GATE_TOP) -Mdir $(@D) -o $(GATE_TOP) \
+	  $(GATE_FILES) > $(GATE_DIR)/verilator.log 2>&1 || { grep -A3 Error $(GATE_DIR)/verilator.log; exit 1; }
+
+sim-clock-gates: $(GATE_DIR)/verilator/$(GATE_TOP)
+	@$< +test=clock_gates +period_ns=$(SIM_PERIOD_NS) > $(GATE_DIR)/clock_gates.log 2>&1; \
+	grep -v '^- ' $(GATE_DIR)/clock_gates.log | tail -n 6; \
+	[ "$$(grep -v '^- ' $(GATE_DIR)/clock_gates.log | tail -n 1)" = "BENCH PASS" ]
