@@ -1,0 +1,65 @@
+# STEPPING B LAYOUT
+# The ECO runs on the routed base in B_START and writes its database, DEF,
+# netlist, SPEF and GDS to B_RESULTS. A copy of the base can stand in for
+# build/flow (make b-eco B_START=...).
+B_START ?= $(RESULTS_DIR)
+
+# The folders of eco/rtl.mk, which make reads after this file.
+B_DIR ?= build/b
+B_RESULTS ?= $(B_DIR)/flow
+B_PATCH_DIR = $(B_DIR)/patch
+B_LOGS = $(B_RESULTS)/logs
+B_REPORTS = $(B_RESULTS)/reports
+
+# Each patch module and the scope of its registers in the patched RTL.
+B_PATCH_MODULES := mlb_threshold:regs.core mlb_skip_rule:crossbar
+B_PATCH_NETLISTS = $(foreach item,$(B_PATCH_MODULES),$(B_PATCH_DIR)/$(firstword $(subst :, ,$(item))).v)
+
+# A new flop joins a chain within this distance of it (um), on the chain
+# that has taken the fewest so far.
+B_SCAN_RADIUS := 12
+
+B_LAYOUT = RESULTS_DIR=$(B_RESULTS) REPORTS_DIR=$(B_REPORTS) LOG_DIR=$(B_LOGS)
+
+.PHONY: b-patch b-eco b-final b-gds b-scan-shift b-equiv
+
+# PATCH LOGIC
+b-patch: $(B_PATCH_NETLISTS)
+
+$(B_PATCH_DIR)/%.v: eco/%.sv eco/patch.sdc $(PATCH_SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	PATCH_TOP=$* PATCH_SOURCE=$< PATCH_SDC=eco/patch.sdc PATCH_NETLIST=$@ \
+	  $(PATCH_SYNTH_RUN) > $(B_PATCH_DIR)/$*.log 2>&1 || { tail -n 5 $(B_PATCH_DIR)/$*.log; exit 1; }
+
+# ECO ON THE ROUTED BASE
+b-eco: $(B_RESULTS)/5_5_mesh.odb
+
+$(B_RESULTS)/5_5_mesh.odb: $(B_START)/6_final.odb $(B_RESULTS)/1_synth.v $(B_PATCH_NETLISTS) \
+                           flow/eco_b.tcl flow/eco_netlist.tcl flow/loops.tcl $(flow_common)
+	@mkdir -p $(B_LOGS) $(B_REPORTS)
+	$(B_LAYOUT) ECO_START=$(B_START) ECO_MODULES='$(B_PATCH_MODULES)' ECO_NETLIST_DIR=$(B_PATCH_DIR) \
+	  ECO_SYNTH_NETLIST=$(B_RESULTS)/1_synth.v ECO_SCAN_RADIUS=$(B_SCAN_RADIUS) \
+	  $(PNR_RUN) flow/eco_b.tcl 2>&1 | tee $(B_LOGS)/5_5_eco.log
+
+# FINAL VIEWS
+b-final: $(B_RESULTS)/6_final.def
+
+$(B_RESULTS)/6_final.def: $(B_RESULTS)/5_5_mesh.odb flow/final.tcl flow/report.tcl
+	$(B_LAYOUT) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(B_LOGS)/6_final.log
+
+b-gds: $(B_RESULTS)/6_final.gds
+
+$(B_RESULTS)/6_final.gds: $(B_RESULTS)/6_final.def flow/gds.py
+	$(GDS_RUN) -rd def_file=$< -rd out=$@ -rd tech=$(KLAYOUT_TECH_FILE) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(GDS_FILES)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/gds.py 2>&1 | tee $(B_LOGS)/6_gds.log
+
+# CHECKS ON STEPPING B
+b-scan-shift: $(CELL_MODELS) $(B_RESULTS)/6_final.def
+	$(SCAN_SHIFT_ENV) bash checks/scan_shift.sh $(B_RESULTS)/6_final.v $(B_RESULTS)/scan_chains.txt $(B_DIR)/checks/scan_shift
+
+b-equiv: RESULTS_DIR = $(B_RESULTS)
+b-equiv: CHECK_DIR = $(B_DIR)/checks
+b-equiv: VERILOG_FILES = $(B_VERILOG_FILES)
+b-equiv: $(B_RESULTS)/6_final.def
+	$(EQUIV_FINAL_RUN)

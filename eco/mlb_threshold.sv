@@ -1,0 +1,61 @@
+// Stepping B threshold field of CONTROL with its write and readback, placed beside the register core.
+module mlb_threshold (
+  input  logic        clk,
+  input  logic        reset,
+
+  // register core flops, inverted outputs
+  input  logic [2:0]  state_n,
+  input  logic        access_write_n,
+  input  logic [15:0] access_address_n,
+  input  logic [11:8] access_wdata_n,
+
+  // read data flop inputs of the base
+  input  logic [1:0]  id_base,
+  input  logic [11:8] control_base,
+  output logic [1:0]  id_data,
+  output logic [11:8] control_data,
+
+  output logic [3:0]  threshold_next,
+  output logic [3:0]  threshold_n
+);
+
+  localparam logic [2:0]  BUSY = 3'd1;
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CONTROL = 16'h0004;
+
+  logic [2:0]  state;
+  logic        access_write;
+  logic [15:0] access_address;
+  logic [3:0]  threshold;
+  logic        id_read;
+  logic        control_read;
+  logic        control_write;
+
+  assign state = ~state_n;
+  assign access_write = ~access_write_n;
+  assign access_address = ~access_address_n;
+
+  // Neither address hits the map, so BUSY and the address decide. In a read
+  // of either, the base read data holds ID 0x01 and zero in CONTROL [11:8].
+  assign id_read = state == BUSY && !access_write && access_address == ID;
+  assign control_read = state == BUSY && !access_write && access_address == CONTROL;
+  assign control_write = state == BUSY && access_write && access_address == CONTROL;
+
+  // THRESHOLD
+  assign threshold_next = control_write ? ~access_wdata_n : threshold;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      threshold <= '0;
+    end else if (control_write) begin
+      threshold <= ~access_wdata_n;
+    end
+  end
+
+  assign threshold_n = ~threshold;
+
+  // READBACK
+  assign id_data = {id_base[1] || id_read, id_base[0] && !id_read};
+  assign control_data = control_base | ({4{control_read}} & threshold);
+
+endmodule
