@@ -24,3 +24,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 023,final-supply-mesh,66d0260,final,9.6,0,5.9,0,0,17945,88344
 024,ir-point-feeds-supply-mesh,66d0260,signoff power and ir only,,,,,,17945,88344
 025,signoff-whole-supply-mesh,66d0260,signoff,5.8,0,5.8,0,0,17945,88344
+026,signoff-quick-clock-gate-bench,a641c34,signoff lock design bench mutants,,,,,,,
+027,drc-seeds-1-2-mesh,a641c34,signoff drc only,,,,,,17945,88344
+028,eco-b-draft,2619f27,b-gds,,,,,,,

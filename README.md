@@ -81,16 +81,31 @@ Closed:
   scan shift through all 16 chains, four-state runs, equivalence) and ended
   with the same SIGNOFF PASS.
 
+Also closed since run 017 (commits 66d0260 to a641c34):
+- Supply mesh stage (`flow/supply_mesh.tcl`): fed at points every 21.6 um,
+  VDD drops 1.81% and VSS 1.59% (`make ir-points`, run 024; before: 3.20% and
+  2.89%, run 021). The whole sign-off of the mesh layout (run 025, commit
+  66d0260) ended SIGNOFF PASS: setup +5.78 ps, hold +5.77 ps, drop at the
+  block pins 1.06% VDD and 1.26% VSS, 165 mW (estimates on the SRAMs'
+  typical-only views). The table above still gives run 017's figures.
+- Routed loop figures in `runs/loops.rst` (commit c599f3b).
+- Hand-off views of the base revision (`make views`, `make views-check`,
+  commit 5578ab1).
+- The clock gate bench (`tb/mlb_clock_gate_tb.sv`) catches mutant 108 (lane 0
+  clock enable stuck on): `signoff run --only lock,design,bench,mutants` at
+  commit a641c34 passed, 16 of 16 bench items, and lists mutant 108 as caught.
+- DRC with two more seeds (`--only drc --seed 1` and `--seed 2`) on the
+  rebuilt mesh layout of commit a641c34: both pass. Seeds 3 and 4 were not run.
+
 Open:
-- The stepping B ECO and its sign-off configuration (`mlb_b`).
-- Hand-off LEF and Liberty views of the block. The flow writes the routed
-  DEF, GDS, netlist, SPEF and the constraints, but no target builds a LEF or
-  Liberty view yet.
-- How the 3% static drop is shared between the block and the chip's grid, and
-  where the chip's grid lands on the block's M9 straps. Fed at points every
-  21.6 um along the straps, VDD drops 3.20%, over the limit.
-- One mutant survives (lane 0's clock enable stuck on), which only costs
-  power, and two compare points of the RTL check rest on random cycles.
+- Stepping B: the specification, review rows 35 to 43 and the RTL patch
+  (`make b-src b-sim b-synth b-equiv-synth`) are committed. The ECO stage
+  (`make b-gds`, commit 2619f27) runs and places 324 cells with 1 cell added
+  by repair and 48 resized, but its equivalence (`make b-equiv`), scan shift,
+  the stepping B testbench patch and the whole sign-off of `signoff/mlb_b.toml`
+  have not been run on it; stepping B is not signed off.
+- Hand-off views of stepping B and release 1.0.
+- Two compare points of the RTL check rest on random cycles.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
