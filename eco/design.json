@@ -56,20 +56,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,sequencer",
       "+test=starvation",
-      "+test=same_net",
+      "+test=same_net,returns",
       "+test=window",
       "+test=overflow",
-      "+test=registers",
+      "+test=registers,skip_write",
       "+test=one_port",
-      "+test=returns",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=sequencer",
+      "+test=core_reset,reg_reset",
       "+test=skip_starved",
       "+test=skip_threshold",
-      "+test=skip_write",
       "+test=skip_resets"
     ]
   },

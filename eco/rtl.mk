@@ -32,8 +32,10 @@ B_SIM_FILES = $(B_VERILOG_FILES) $(sort $(wildcard $(B_SRC)/macros/*.sv)) $(sort
               $(sort $(wildcard $(B_SRC)/tb/cells/*.sv)) $(sort $(wildcard $(B_SRC)/tb/*.sv))
 
 # SIMULATION
-# The base runs, all of which leave the threshold at its reset value of zero.
-B_SIM_RUNS ?= $(SIM_RUNS)
+# The base cases keep the threshold at zero, apart from the workload at 8. A run may carry
+# several cases, separated by commas, each from its own reset, to stay within twelve runs.
+B_SIM_RUNS ?= workload latency,sequencer starvation same_net,returns window overflow registers,skip_write \
+              one_port core_reset,reg_reset skip_starved skip_threshold skip_resets
 
 b-sim: b-src
 	$(MAKE) --no-print-directory sim SIM_DIR=$(B_DIR)/tb SIM_FILES='$(B_SIM_FILES)' SIM_RUNS='$(B_SIM_RUNS)'

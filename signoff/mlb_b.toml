@@ -41,6 +41,11 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+[[extra_bench]]
+top = "mlb_clock_gate_tb"
+files = ["build/b/src/model/mlb_model.sv", "build/b/src/tb/mlb_clock_gate_tb.sv"]
+plusargs = ["+test=clock_gates"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
