@@ -183,6 +183,16 @@ The model leaves out:
 - drops, the net base check and lane enables;
 - resets (the message model covers them).
 
+Stepping B's skip rule changes only which lanes pop in a cycle. The model
+already takes each lane's pop as a choice of its own in every cycle, so a
+lane that is skipped beside lanes that pop, for any number of cycles, is
+within the states it checks, and we did not extend it. The drain check
+gives every lane a pop in every cycle. Under stepping B that holds once the
+gate array returns the credits of the skipped lane's port, which is the same
+duty of the gate array as in the base revision. ``make model`` on the
+stepping B specification gave the same results as before (queue: 389,811
+states, no error, 67 s on four threads; every broken variant fails).
+
 Two reductions do not change behaviour. The tables are stored relative to
 the window base and rotate at the done handshake, and an empty region
 restarts its pointers at row 0.
