@@ -243,7 +243,8 @@ if {$routed} {
 # ENTRY PATHS
 # On the routed block the select loop's inputs are also taken one group of
 # registers at a time: each lane's lane_ready registers and group register,
-# the crossbar's blocked flag and its free credit.
+# the crossbar's blocked flag, its free credit and, in stepping B, the
+# threshold and the port flags of the skip rule.
 set lanes [lsort -integer -unique [lmap inst [insts_matching $block {^lane\[\d+\]\.expander\.popped_valid}] {
   regexp {^lane\[(\d+)\]} [plain_name $inst] -> lane
   set lane
@@ -257,6 +258,8 @@ foreach lane $lanes {
 }
 dict set select_inputs blocked {^crossbar\.blocked}
 dict set select_inputs port_free {^crossbar\.port_free}
+dict set select_inputs port_short {^crossbar\.port_short}
+dict set select_inputs threshold {^regs\.core\.threshold}
 
 # LOOPS
 foreach {loop closing feeders} [loop_definitions $block] {
