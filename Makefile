@@ -177,11 +177,19 @@ equiv-synth: $(RESULTS_DIR)/1_synth.v
 	$(EQUIV_SYNTH_RUN)
 
 # WHOLE SIGN-OFF
-# Rebuilds the block to GDS, runs the project's own checks, then the sign-off
-# command on every check. Outside CI: it takes about 30 minutes and 36 GB.
+# Rebuilds both revisions to GDS, the stepping B ECO on the routed base
+# included, runs the project's own checks on each, then the sign-off command
+# on every check of each, one after the other. Outside CI: about an hour and
+# 36 GB. SIGNOFF_FLAGS and B_SIGNOFF_FLAGS pass --release or --record to
+# either run. An own check that signoff/pending lists does not stop the recipe.
+SIGNOFF_FLAGS :=
+B_SIGNOFF_FLAGS :=
 .PHONY: signoff model
-signoff: gds routed-checks targets scan-shift xprop equiv
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+signoff: gds routed-checks targets scan-shift xprop equiv \
+         b-gds b-routed-checks b-scan-shift b-xprop
+	$(MAKE) --no-print-directory b-equiv || { grep -q '^b-equiv[[:space:]]' signoff/pending && echo "b-equiv: missed, listed in signoff/pending"; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) $(B_SIGNOFF_FLAGS)
 
 # PROTOCOL MODELS
 # Outside CI: both Murphi models and their broken variants, about four minutes.

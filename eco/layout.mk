@@ -55,6 +55,31 @@ $(B_RESULTS)/6_final.gds: $(B_RESULTS)/6_final.def flow/gds.py
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/gds.py 2>&1 | tee $(B_LOGS)/6_gds.log
 
 # CHECKS ON STEPPING B
+# The same target, slack and gate-level checks as the base, on the ECO's
+# layout. Its floorplan is the base's.
+.PHONY: b-routed-checks b-xprop b-signoff-quick b-signoff-slack
+b-routed-checks: $(B_RESULTS)/6_final.def
+	python3 checks/targets.py --def $(B_RESULTS)/6_final.def --floorplan-def $(B_START)/2_1_floorplan.def \
+	  --lef $(TARGET_LEFS) --only macros,pins,layers,cells,vt,scan,chains
+	python3 checks/flow_slack.py $(B_REPORTS)/6_final.txt --hold --wiring --drc $(B_REPORTS)/6_final.drc.rpt
+
+b-xprop: $(CELL_MODELS) $(B_RESULTS)/6_final.def
+	$(XPROP_ENV) bash checks/xprop.sh $(B_RESULTS)/1_synth.v $(B_DIR)/checks/xprop_synth
+	$(XPROP_ENV) bash checks/xprop.sh $(B_RESULTS)/6_final.v $(B_DIR)/checks/xprop_final
+
+B_SIGNOFF_CONFIG := signoff/mlb_b.toml
+
+b-signoff-quick: b-src
+	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mlb_b_quick
+
+b-signoff-slack: $(B_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) --only frozen,slack,electrical,goals --out build/signoff/mlb_b_slack
+
+# Drop with each rail fed at points, as make ir-points does for the base.
+.PHONY: b-ir-points
+b-ir-points: $(B_RESULTS)/6_final.def
+	$(call point_feed_run,mlb_b,$(B_SIGNOFF_CONFIG),$(B_RESULTS))
+
 b-scan-shift: $(CELL_MODELS) $(B_RESULTS)/6_final.def
 	$(SCAN_SHIFT_ENV) bash checks/scan_shift.sh $(B_RESULTS)/6_final.v $(B_RESULTS)/scan_chains.txt $(B_DIR)/checks/scan_shift
 
