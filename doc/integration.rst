@@ -371,8 +371,13 @@ gave these largest differences, in ps.
      - 0.50 (``word_out0_valid``)
      - 0.10 (``gate_out3_valid[0]``)
 
+``make views-mlb_b views-check-mlb_b`` on the stepping B layout (run 030)
+gave the same largest differences within 0.01 ps: 0.00 to 0.01 ps in setup
+and hold, 0.63, 0.56 and 0.51 ps in the late clock-to-output of
+``word_out0_valid`` at SS, TT and FF.
+
 The check leaves out the LEF, the minimum period and pulse width arcs, and
-slews and loads other than the SDC's. It has not been run on stepping B.
+slews and loads other than the SDC's.
 
 
 Scan
@@ -395,8 +400,8 @@ flops in shift order, and the DEF holds a SCANCHAINS section.
      - Stepping B
    * - 0 to 14 (core_clk)
      - 1,018 flops each
-     - as the base, with the twelve new flops spread over the chains
-       (see Revisions)
+     - 1,018 to 1,021 flops, with the twelve new flops in chains 0, 1, 3,
+       4, 6 and 14
    * - 15 (reg_clk)
      - 91 flops
      - 91 flops
@@ -435,3 +440,14 @@ The base revision is signed off: the whole sign-off of run 025 (commit
 +5.8 ps of setup at SS and +5.8 ps of hold. Every figure that rests on the
 macros' typical-only views (their timing and power, and so the drop) is an
 estimate.
+
+Stepping B is not signed off. Its whole sign-off (run 029) passed every
+check but two: equiv, on bit 0 of the register core's read data in a state
+that no access reaches (an out-of-range map read, x in the RTL, resolved
+differently by the base synthesis and by resynthesis), and record, which
+needed the revision's first recorded run. The rtl check, which compares the
+same netlist with the stepping B RTL, passed, as did gatesim, frozen, slack
+(+6.2 ps of setup at SS, +5.8 ps of hold at FF), drc and lvs. The drop is
+1.06% (VDD) and 1.26% (VSS) fed along the straps and 1.81% and 1.58% fed at
+points (run 031), as in the base. The hold margin advice above holds for
+both revisions.

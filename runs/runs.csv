@@ -27,3 +27,7 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 026,signoff-quick-clock-gate-bench,a641c34,signoff lock design bench mutants,,,,,,,
 027,drc-seeds-1-2-mesh,a641c34,signoff drc only,,,,,,17945,88344
 028,eco-b-draft,2619f27,b-gds,,,,,,,
+029,signoff-whole-mlb-b-eco,7985fad,signoff,6.2,0,5.8,0,0,,88669
+030,views-mlb-b,d9ed3bc,views and views-check,,,,,,,
+031,ir-point-feeds-mlb-b,d9ed3bc,signoff power and ir only,,,,,,,88669
+032,equiv-eco-tries,d9ed3bc,equivalence of the ECO netlist,,,,,,,
