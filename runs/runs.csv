@@ -31,3 +31,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 030,views-mlb-b,d9ed3bc,views and views-check,,,,,,,
 031,ir-point-feeds-mlb-b,d9ed3bc,signoff power and ir only,,,,,,,88669
 032,equiv-eco-tries,d9ed3bc,equivalence of the ECO netlist,,,,,,,
+033,release-1.0-clean-clone,b616451,make signoff (mlb --release; mlb_b --record),5.8,0,5.8,0,0,,88344
