@@ -435,19 +435,19 @@ clocks and constraints are the same, and only the block's contents differ.
 Sign-off status
 ===============
 
-The base revision is signed off: the whole sign-off of run 025 (commit
-66d0260, the layout of run 017 with the supply mesh) gave SIGNOFF PASS, with
-+5.8 ps of setup at SS and +5.8 ps of hold. Every figure that rests on the
-macros' typical-only views (their timing and power, and so the drop) is an
-estimate.
+Release 1.0 is commit b616451, rebuilt and signed off from a clean clone in
+run 033. The base revision is signed off there at the release bars (SIGNOFF
+PASS, +5.8 ps of setup at SS and +5.8 ps of hold), on the same layout as run
+025. Every figure that rests on the macros' typical-only views (their timing
+and power, and so the drop) is an estimate.
 
-Stepping B is not signed off. Its whole sign-off (run 029) passed every
-check but two: equiv, on bit 0 of the register core's read data in a state
-that no access reaches (an out-of-range map read, x in the RTL, resolved
-differently by the base synthesis and by resynthesis), and record, which
-needed the revision's first recorded run. The rtl check, which compares the
-same netlist with the stepping B RTL, passed, as did gatesim, frozen, slack
-(+6.2 ps of setup at SS, +5.8 ps of hold at FF), drc and lvs. The drop is
-1.06% (VDD) and 1.26% (VSS) fed along the straps and 1.81% and 1.58% fed at
-points (run 031), as in the base. The hold margin advice above holds for
-both revisions.
+Stepping B is not signed off. Run 033 ended SIGNOFF OPEN with equiv the only
+open check. Its first whole sign-off (run 029) passed every check but two:
+equiv, on bit 0 of the register core's read data in a state that no access
+reaches (an out-of-range map read, x in the RTL, resolved differently by the
+base synthesis and by resynthesis), and record, which needed the revision's
+first recorded run. The rtl check, which compares the same netlist with the
+stepping B RTL, passed, as did gatesim, frozen, slack (+6.2 ps of setup at
+SS, +5.8 ps of hold at FF), drc and lvs. The drop is 1.06% (VDD) and 1.26%
+(VSS) fed along the straps and 1.81% and 1.58% fed at points (run 031), as in
+the base. The hold margin advice above holds for both revisions.
