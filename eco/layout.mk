@@ -21,7 +21,7 @@ B_SCAN_RADIUS := 12
 
 B_LAYOUT = RESULTS_DIR=$(B_RESULTS) REPORTS_DIR=$(B_REPORTS) LOG_DIR=$(B_LOGS)
 
-.PHONY: b-patch b-eco b-final b-gds b-scan-shift b-equiv
+.PHONY: b-patch b-eco b-final b-gds b-image b-scan-shift b-equiv
 
 # PATCH LOGIC
 b-patch: $(B_PATCH_NETLISTS)
@@ -53,6 +53,15 @@ $(B_RESULTS)/6_final.gds: $(B_RESULTS)/6_final.def flow/gds.py
 	$(GDS_RUN) -rd def_file=$< -rd out=$@ -rd tech=$(KLAYOUT_TECH_FILE) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(GDS_FILES)" \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/gds.py 2>&1 | tee $(B_LOGS)/6_gds.log
+
+# PICTURE
+# The routed stepping B layout with the ECO's cells highlighted.
+b-image: doc/images/mlb_b_eco.png
+
+doc/images/mlb_b_eco.png: $(B_RESULTS)/6_final.def flow/eco_image.tcl flow/picture.tcl
+	ECO_START=$(B_START) RESULTS_DIR=$(B_RESULTS) IMAGE_NAME=mlb_b_eco $(VIEWER_RUN) -gui flow/eco_image.tcl 2>&1 \
+	  | tee $(B_LOGS)/image_eco.log
+	convert $(B_RESULTS)/mlb_b_eco_full.png -resize 50% -colors 64 PNG8:$@
 
 # CHECKS ON STEPPING B
 # The same target, slack and gate-level checks as the base, on the ECO's

@@ -15,8 +15,13 @@ queue's overflow macro on the west side, the lane bands with their value
 stores and shadows mirrored around the logic, and the crossbar column on the
 east side under the gate-side pins. It was drawn from run 017, and the
 layout that release 1.0 rebuilds gives the same pixels (the supply drawing is
-hidden). Stepping B adds 325 cells beside the register core and the crossbar
-to this layout and moves none.
+hidden). Stepping B adds 325 cells to this layout and moves none. The
+second picture shows them highlighted on the routed stepping B layout with
+its wires hidden (`make b-image`): the threshold logic beside the register
+core on the north-west and the skip rule beside the crossbar's credit
+counters on the east side.
+
+![Stepping B, cells added by the ECO](doc/images/mlb_b_eco.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
