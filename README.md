@@ -18,7 +18,7 @@ layout that release 1.0 rebuilds gives the same pixels (the supply drawing is
 hidden). Stepping B adds 325 cells to this layout and moves none. The
 second picture shows them highlighted on the routed stepping B layout with
 its wires hidden (`make b-image`): the threshold logic beside the register
-core on the north-west and the skip rule beside the crossbar's credit
+core in the upper left and the skip rule beside the crossbar's credit
 counters on the east side.
 
 ![Stepping B, cells added by the ECO](doc/images/mlb_b_eco.png)
