@@ -105,8 +105,9 @@ its logic. Resynthesis of the patched RTL, in which bits 0 and 1 of the
 read data changed for the ID register, resolved it another way. The other
 31 bits came out as in the base.
 
-Three attempts to remove the x in a copy of the patch, each resynthesized
-and compared with the ECO netlist the same way:
+Three attempts to remove the x, and one to leave the read logic as the base
+has it, each in a copy of the patch, resynthesized and compared with the ECO
+netlist the same way:
 
 ======================================================== ===========================
 Definition of an out-of-range map read                   Bits that differ
@@ -115,6 +116,7 @@ every bit from lane 4                                    1 to 31
 zero; the old value kept; lane map_lane[1:0]             0 to 31, each
 bit 0 from lane 4, the rest x                            1
 bit 0 from lane 4, bit 1 from lane 0, 1, 2, 3 or zero    1 and 2, or 1
+x kept; ID bits set after the case or at the load        0
 ======================================================== ===========================
 
 Each pin moves the resynthesized choice to the next bit, so the base

@@ -32,3 +32,5 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 031,ir-point-feeds-mlb-b,d9ed3bc,signoff power and ir only,,,,,,,88669
 032,equiv-eco-tries,d9ed3bc,equivalence of the ECO netlist,,,,,,,
 033,release-1.0-clean-clone,b616451,make signoff (mlb --release; mlb_b --record),5.8,0,5.8,0,0,,88344
+034,ci-clean-clone,a7f8c93,.ci/run (14 passed; b-equiv listed),,,,,,,
+035,drc-seeds-3-4-base,02b69fb,signoff drc only,,,,,,,88344

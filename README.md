@@ -128,8 +128,10 @@ Open:
   Three ways of pinning that read in the patch each moved the resynthesized
   choice to other bits. `make b-equiv` ends without an answer in five forms.
   Both are in `signoff/pending`; stepping B is not signed off.
-- DRC with seeds 3 and 4 was not run; seeds 1 and 2 passed on the base (run
-  027), and the count of distinct windows over the seeds was not taken.
+- DRC of the base with the sign-off's other window draws: seeds 1 and 2
+  (run 027) and 3 and 4 (run 035) pass, each on 60 of the die's 300
+  windows. The count of distinct windows over the seeds was not taken, so
+  how much of the die the five draws cover together is not known.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -160,7 +162,10 @@ patched copy (`make b-signoff-quick`), the ECO stage on the routed base
 (`make b-gds`), the same target, scan shift and four-state checks on its
 layout (`make b-routed-checks b-scan-shift b-xprop`) and its equivalence
 (`make b-equiv`). A miss that `signoff/pending` lists is reported as such and
-does not fail the run. Without the stepping B steps it took about 12 minutes on this machine.
+does not fail the run. From a clean clone of commit a7f8c93 with an empty
+HOME it took 23 minutes and ended `ci: 14 passed, 0 failed, 1 skipped`, the
+skipped step being `make b-equiv`, which ended without an answer and is
+listed in `signoff/pending` (run 034).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make image`, `make sim` and
