@@ -34,6 +34,9 @@ $(B_PATCH_DIR)/%.v: eco/%.sv eco/patch.sdc $(PATCH_SYNTH_SCRIPT)
 # ECO ON THE ROUTED BASE
 b-eco: $(B_RESULTS)/5_5_mesh.odb
 
+# The base's final stage writes its database beside the DEF.
+$(B_START)/6_final.odb: $(B_START)/6_final.def ;
+
 $(B_RESULTS)/5_5_mesh.odb: $(B_START)/6_final.odb $(B_RESULTS)/1_synth.v $(B_PATCH_NETLISTS) \
                            flow/eco_b.tcl flow/eco_netlist.tcl flow/loops.tcl $(flow_common)
 	@mkdir -p $(B_LOGS) $(B_REPORTS)
