@@ -36,7 +36,8 @@ Release 1.0 is commit b616451. `make signoff SIGNOFF_FLAGS=--release
 B_SIGNOFF_FLAGS=--record` on a clean clone of it (run 033) rebuilt both
 revisions from the checkout, the stepping B ECO included, with layouts byte
 for byte equal to the working builds, passed the project's own checks on
-both, and ended:
+both (apart from `make b-equiv`, which ended without an answer and is
+listed in `signoff/pending`), and ended:
 
 ```
 SIGNOFF PASS mlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -49,9 +50,11 @@ The base revision (`mlb`) is signed off at the release bars. Stepping B
 netlist, in a state of the register core that no access reaches, and the
 project's own equivalence run of the ECO netlist ends without an answer.
 Both stand in `signoff/pending` with their cause (`runs/012-stepping-b-eco.rst`).
-The sign-off's rtl check proves the ECO netlist equal to the stepping B RTL,
+The sign-off's rtl check proves the ECO netlist equal to the stepping B RTL
+register by register (two compare points on random cycles, as in the base),
 and every gate-level run of its testbench passes. The views and integration
-notes cover both revisions.
+notes cover both revisions. Commits after b616451 change documents, the
+stepping B picture and make's prerequisites only, not the layouts.
 
 ## Status
 
@@ -125,8 +128,9 @@ Open:
 - Stepping B's equiv check: `regs.core.core_rdata[0]` differs from the
   resynthesized netlist only when the register core is in MAP_DATA with an
   address outside the map, where the RTL reads an out-of-range lane (x).
-  Three ways of pinning that read in the patch each moved the resynthesized
-  choice to other bits. `make b-equiv` ends without an answer in five forms.
+  Five rewrites of that read or of the ID change in a copy of the patch
+  each left the resynthesized netlist different from the ECO's on some bit.
+  `make b-equiv` ends without an answer in five forms.
   Both are in `signoff/pending`; stepping B is not signed off.
 - DRC of the base with the sign-off's other window draws: seeds 1 and 2
   (run 027) and 3 and 4 (run 035) pass, each on 60 of the die's 300
