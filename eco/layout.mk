@@ -84,8 +84,10 @@ B_SIGNOFF_CONFIG := signoff/mlb_b.toml
 b-signoff-quick: b-src
 	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mlb_b_quick
 
+# Between layouts. The goals need the bench's figures, so only the whole
+# run judges them.
 b-signoff-slack: $(B_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) --only frozen,slack,electrical,goals --out build/signoff/mlb_b_slack
+	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) --only frozen,slack,electrical --out build/signoff/mlb_b_slack
 
 # Drop with each rail fed at points, as make ir-points does for the base.
 .PHONY: b-ir-points
