@@ -34,3 +34,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 033,release-1.0-clean-clone,b616451,make signoff (mlb --release; mlb_b --record),5.8,0,5.8,0,0,,88344
 034,ci-clean-clone,a7f8c93,.ci/run (14 passed; b-equiv listed),,,,,,,
 035,drc-seeds-3-4-base,02b69fb,signoff drc only,,,,,,,88344
+036,signoff-bench-mlb-b,7985fad,signoff lock design bench coverage mutants,,,,,,,
+037,model-stepping-b,96d793d,make model,,,,,,,
+038,ci-clean-clone-2,8df0693,.ci/run (14 passed; b-equiv listed),,,,,,,

@@ -166,10 +166,9 @@ patched copy (`make b-signoff-quick`), the ECO stage on the routed base
 (`make b-gds`), the same target, scan shift and four-state checks on its
 layout (`make b-routed-checks b-scan-shift b-xprop`) and its equivalence
 (`make b-equiv`). A miss that `signoff/pending` lists is reported as such and
-does not fail the run. From a clean clone of commit a7f8c93 with an empty
-HOME it took 23 minutes and ended `ci: 14 passed, 0 failed, 1 skipped`, the
-skipped step being `make b-equiv`, which ended without an answer and is
-listed in `signoff/pending` (run 034).
+does not fail the run. From a clean clone with an empty HOME it took 22 to
+23 minutes (runs 034 and 038): 14 steps passed, and `make b-equiv` failed,
+ending without an answer, and was reported as listed in `signoff/pending`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make image`, `make sim` and
