@@ -37,3 +37,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 036,signoff-bench-mlb-b,7985fad,signoff lock design bench coverage mutants,,,,,,,
 037,model-stepping-b,96d793d,make model,,,,,,,
 038,ci-clean-clone-2,8df0693,.ci/run (14 passed; b-equiv listed),,,,,,,
+039,ci-clean-clone-3,468a48b,.ci/run (14 passed; b-equiv failed and listed),,,,,,,

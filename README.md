@@ -167,7 +167,7 @@ patched copy (`make b-signoff-quick`), the ECO stage on the routed base
 layout (`make b-routed-checks b-scan-shift b-xprop`) and its equivalence
 (`make b-equiv`). A miss that `signoff/pending` lists is reported as such and
 does not fail the run. From a clean clone with an empty HOME it took 22 to
-23 minutes (runs 034 and 038): 14 steps passed, and `make b-equiv` failed,
+23 minutes (runs 034, 038 and 039): 14 steps passed, and `make b-equiv` failed,
 ending without an answer, and was reported as listed in `signoff/pending`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
