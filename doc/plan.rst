@@ -1112,6 +1112,54 @@ readback of CONTROL [11:8] and ID [7:0], and the skip selection, within 400
 cells added or moved, and keeps the clock tree, the macros and every other
 cell where it is. It is a script on the routed base database.
 
+Values the RTL leaves open
+--------------------------
+
+With five lanes, a 3-bit lane index can name lanes 5 to 7, and a read of a
+five-entry array with such an index has no value: simulation gives x,
+synthesis any value, and another synthesis another one. A proof of a netlist
+against the RTL lets any value pass there, but a proof of the ECO's netlist
+against a new synthesis does not, since it also tries states that the block
+never reaches. Stepping B therefore gives each such read a value, and the ECO
+builds the same value into the routed base.
+
+The list comes from the warnings on the patched copy: synthesis names six
+reads that can pass the end of an array. Verilator's lint with
+-Wall and the simulator's elaboration warn of none of them. Every case
+statement of the RTL has a default, no x is assigned, and nothing divides, so
+there is no other such place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Read (module, state or use)
+     - Reached by an access?
+     - Stepping B value, and what the ECO adds
+   * - ``map_rdata[map_lane]`` (register core, MAP_DATA, into core_rdata)
+     - No: MAP_DATA follows only a hit in the map, lanes 0 to 4
+     - Zero. An AND on each of the 32 read data flop inputs, with the decode
+       of the state and the lane (in ``mlb_threshold``)
+   * - ``map_grant[map_lane]`` (register core, MAP_READ and MAP_WRITE, into
+       the state)
+     - No, for the same reason
+     - No grant. Nothing: no register of the base netlist differs from that
+   * - ``fifo_room``, ``fifo_empty``, ``region_room`` ``[lane]`` (queue, head
+       decode)
+     - Yes, by an event whose lane field is 5 to 7. It is bad, so the value
+       decides nothing
+     - Zero. Nothing: no register or macro pin of the base netlist differs
+   * - ``region_write[lane]`` (queue, head decode, into the overflow array's
+       write address)
+     - Yes, as above. The row reaches the address only while the write is off
+     - Zero. Three cells on the array's write address bits [1:0] (in
+       ``mlb_spill_row``)
+
+Each array is padded to eight entries, with zero beyond the lanes, as
+``lane_enable`` already is. No port of the block changes in any reachable
+state. The base RTL stays frozen with its six open reads; its netlist is
+proved against it, where an x matches any value.
+
 The patch to the RTL, the reference model and the testbench is kept in
 ``eco/``, and ``make`` applies it to a copy, so that the frozen RTL still
 builds the base revision. The stepping B testbench keeps every base case,

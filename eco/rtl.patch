@@ -149,7 +149,18 @@
  
    output logic [3:0]                  bucket_occupied,
    output logic [LANES-1:0]            lane_busy,
-@@ -108,6 +108,7 @@
+@@ -89,6 +89,10 @@
+   logic [1:0]                       skid_has_target;
+   logic [1:0]                       held_back;
+   logic [7:0]                       enable_padded;
++  logic [7:0][3:0]                  fifo_room_padded;
++  logic [7:0][3:0]                  fifo_empty_padded;
++  logic [7:0][3:0]                  region_room_padded;
++  logic [7:0][3:0][1:0]             region_write_padded;
+ 
+   // STORE DECISION
+   logic [1:0]                       store_fifo;
+@@ -108,6 +112,7 @@
  
    // SELECT LOOP
    logic [LANES-1:0]                 lane_has_entry;
@@ -157,7 +168,40 @@
  
    // NEXT STATE
    logic [LANES-1:0][3:0][1:0]       fifo_count_next;
-@@ -272,7 +273,8 @@
+@@ -121,6 +126,17 @@
+   always_comb begin
+     enable_padded = '0;
+     enable_padded[LANES-1:0] = lane_enable;
++    // A head beyond the lanes is bad and stores nothing, so what its lane's FIFO and region state read
++    // does not matter; eight entries, zero beyond the lanes, keep it defined for a proof against another
++    // netlist, which also tries states that the design never reaches.
++    fifo_room_padded = '0;
++    fifo_room_padded[LANES-1:0] = fifo_room;
++    fifo_empty_padded = '0;
++    fifo_empty_padded[LANES-1:0] = fifo_empty;
++    region_room_padded = '0;
++    region_room_padded[LANES-1:0] = region_room;
++    region_write_padded = '0;
++    region_write_padded[LANES-1:0] = region_write;
+   end
+ 
+   // HEAD DECODE
+@@ -131,10 +147,10 @@
+       slot[p] = head_net[p][10:4];
+       bad[p] = lane_field[p] >= 4'(LANES) || head_net[p][23:11] != net_base || !enable_padded[lane[p]];
+       has_target[p] = !bad[p] && !head_beyond[p];
+-      target_room[p] = fifo_room[lane[p]][head_bucket[p]];
+-      target_empty[p] = fifo_empty[lane[p]][head_bucket[p]];
+-      target_region_room[p] = region_room[lane[p]][head_bucket[p]];
+-      target_region_write[p] = region_write[lane[p]][head_bucket[p]];
++      target_room[p] = fifo_room_padded[lane[p]][head_bucket[p]];
++      target_empty[p] = fifo_empty_padded[lane[p]][head_bucket[p]];
++      target_region_room[p] = region_room_padded[lane[p]][head_bucket[p]];
++      target_region_write[p] = region_write_padded[lane[p]][head_bucket[p]];
+     end
+   end
+ 
+@@ -272,7 +288,8 @@
            lane_has_entry[l] = 1'b1;
          end
        end
@@ -198,7 +242,32 @@
  
    output logic [LANES-1:0]            map_write_req,
    output logic [LANES-1:0]            map_read_req,
-@@ -99,8 +101,8 @@
+@@ -80,6 +82,10 @@
+   logic        plain_write;
+   logic [31:0] plain_rdata;
+ 
++  // MAP PORTS BY LANE
++  logic [7:0]       map_grant_padded;
++  logic [7:0][63:0] map_rdata_padded;
++
+   // Not cleared by a core reset, so that an acknowledged access stays
+   // acknowledged until the front end drops its request.
+   mlb_sync #(.RESET_VALUE(1'b0)) request_synchronizer (
+@@ -95,12 +101,22 @@
+   assign map_hit = access_address >= MAP_START && 17'(access_address) < MAP_END && access_address[1:0] == 2'b00;
+   assign plain_write = state == BUSY && access_write && !map_hit;
+ 
++  // Eight entries, so that every value of map_lane reads a defined one: a lane beyond the map has no
++  // grant and reads zero. No access reaches such a lane, since the map states follow only a hit in the
++  // map, but a proof against another netlist tries those states too.
++  always_comb begin
++    map_grant_padded = '0;
++    map_grant_padded[LANES-1:0] = map_grant;
++    map_rdata_padded = '0;
++    map_rdata_padded[LANES-1:0] = map_rdata;
++  end
++
+   // PLAIN READ DATA
    always_comb begin
      plain_rdata = 32'd0;
      case (access_address)
@@ -209,7 +278,31 @@
        16'h0008: plain_rdata = 32'(net_base);
        16'h000C: plain_rdata = 32'(return_base);
        16'h0040: plain_rdata = {base, 13'd0, done_valid, grant_open, active};
-@@ -227,6 +229,7 @@
+@@ -141,12 +157,12 @@
+         end
+       end
+       MAP_WRITE: begin
+-        if (map_grant[map_lane]) begin
++        if (map_grant_padded[map_lane]) begin
+           state_next = ACK;
+         end
+       end
+       MAP_READ: begin
+-        if (map_grant[map_lane]) begin
++        if (map_grant_padded[map_lane]) begin
+           state_next = MAP_DATA;
+         end
+       end
+@@ -204,7 +220,7 @@
+     end else if (state == BUSY && !map_hit) begin
+       core_rdata <= plain_rdata;
+     end else if (state == MAP_DATA) begin
+-      core_rdata <= map_high ? map_rdata[map_lane][63:32] : map_rdata[map_lane][31:0];
++      core_rdata <= map_high ? map_rdata_padded[map_lane][63:32] : map_rdata_padded[map_lane][31:0];
+     end
+   end
+ 
+@@ -227,6 +243,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        lane_enable <= '1;
@@ -217,7 +310,7 @@
        net_base <= '0;
        return_base <= '0;
        for (int p = 0; p < PORTS; p++) begin
-@@ -235,6 +238,7 @@
+@@ -235,6 +252,7 @@
      end else if (plain_write) begin
        if (access_address == 16'h0004) begin
          lane_enable <= access_wdata[LANES-1:0];
@@ -225,7 +318,7 @@
        end
        if (access_address == 16'h0008) begin
          net_base <= access_wdata[12:0];
-@@ -250,6 +254,16 @@
+@@ -250,6 +268,16 @@
      end
    end
  
