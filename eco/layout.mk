@@ -12,7 +12,7 @@ B_LOGS = $(B_RESULTS)/logs
 B_REPORTS = $(B_RESULTS)/reports
 
 # Each patch module and the scope of its registers in the patched RTL.
-B_PATCH_MODULES := mlb_threshold:regs.core mlb_skip_rule:crossbar
+B_PATCH_MODULES := mlb_threshold:regs.core mlb_skip_rule:crossbar mlb_spill_row:queue
 B_PATCH_NETLISTS = $(foreach item,$(B_PATCH_MODULES),$(B_PATCH_DIR)/$(firstword $(subst :, ,$(item))).v)
 
 # A new flop joins a chain within this distance of it (um), on the chain

@@ -199,15 +199,8 @@ foreach {index inst} [flops_by_index {^regs\.core\.access_wdata\[(\d+)\]\$}] {
   }
 }
 foreach {index inst} [flops_by_index {^regs\.core\.core_rdata\[(\d+)\]\$}] {
-  if {$index <= 1} {
-    set port id
-  } elseif {$index >= 8 && $index <= 11} {
-    set port control
-  } else {
-    continue
-  }
-  dict set inputs mlb_threshold ${port}_base\[$index\] [pin_net $inst D]
-  dict set outputs mlb_threshold ${port}_data\[$index\] [list [$inst findITerm D]]
+  dict set inputs mlb_threshold read_base\[$index\] [pin_net $inst D]
+  dict set outputs mlb_threshold read_data\[$index\] [list [$inst findITerm D]]
   dict lappend anchors mlb_threshold [centre_of $inst]
 }
 
@@ -227,6 +220,18 @@ foreach lane [dict keys $pop_pins] {
   dict set outputs mlb_skip_rule skip\[$lane\] [list [dict get $pop_pins $lane]]
 }
 dict set inputs mlb_skip_rule blocked $blocked
+
+# The overflow array's write address: lane, bucket and region row. The
+# region row's pins take the new nets, anchored at their drivers.
+set overflow [flop {^queue\.overflow\.macro$}]
+foreach bit {0 1 2 3 4 5 6} {
+  set iterm [$overflow findITerm "waddr_in\[$bit\]"]
+  dict set inputs mlb_spill_row row_base\[$bit\] [pin_net $overflow "waddr_in\[$bit\]"]
+  if {$bit <= 1} {
+    dict set outputs mlb_spill_row row_data\[$bit\] [list $iterm]
+    dict lappend anchors mlb_spill_row [centre_of [[[$iterm getNet] getFirstOutput] getInst]]
+  }
+}
 
 # PATCH CELLS
 # The flops take the names that synthesis gives the registers of the
