@@ -59,9 +59,18 @@ endef
 export equiv_final_job = $(call equiv_job,constants: {scan_en: 0})
 export equiv_synth_job = $(call equiv_job,)
 
+# equiv_check NAME: the check itself in its folder, which holds job.yaml and
+# in/. Only exit 0 passes.
+define equiv_check
+@cd $(EQUIV_ROOT)/equiv_$(1) && start=$$(date +%s) && \
+  { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; } ; \
+  grep -E 'Verdict|diagnosis' run.log | sed 's/^.*\] //'; \
+  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(EQUIV_ROOT)/equiv_$(1)/run.log"; \
+  exit $$status
+endef
+
 # equiv_run NAME NETLIST REF_OPTIONS FILTER: reference from the RTL, job
-# file, copies of the netlist and the stages, and the check itself. Only
-# exit 0 passes.
+# file, copies of the netlist and the stages, and the check.
 define equiv_run
 @test -d $(EQUIV_STAGES) || { echo "no $(EQUIV_STAGES): synthesize again"; exit 1; }
 @rm -rf $(EQUIV_ROOT)/equiv_$(1) && mkdir -p $(EQUIV_ROOT)/equiv_$(1)/in
@@ -71,11 +80,46 @@ $(EQUIV_REF) --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) $(3) \
 @printf '%s\n' "$$equiv_$(1)_job" > $(EQUIV_ROOT)/equiv_$(1)/job.yaml
 $(4) < $(2) > $(EQUIV_ROOT)/equiv_$(1)/in/net.v
 cp -r $(EQUIV_STAGES) $(EQUIV_ROOT)/equiv_$(1)/in/stages
-@cd $(EQUIV_ROOT)/equiv_$(1) && start=$$(date +%s) && \
-  { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; } ; \
-  grep -E 'Verdict|diagnosis' run.log | sed 's/^.*\] //'; \
-  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(EQUIV_ROOT)/equiv_$(1)/run.log"; \
-  exit $$status
+$(call equiv_check,$(1))
+endef
+
+# PAIRED NETLISTS
+# A netlist after a functional ECO against the netlist that synthesis makes
+# of the changed RTL. The registers are paired one to one by name, with all
+# their pins equal, so the check looks for no relation between them and
+# every x of the RTL has one value in both. Macros are compared at their
+# pins. The boxes file is the reference's from the check of that synthesis.
+define equiv_paired_job
+input_paths:
+  - ['in/golden.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN_NAME)'
+verilog_design2_top: '$(DESIGN_NAME)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]
+registers: paired
+coarse_cells: true
+clock: ['core_clk', 'reg_clk']
+control_rule: off
+constants: {scan_en: 0}
+budget_wall_s: $(EQUIV_BUDGET_S)
+threads: $(EQUIV_THREADS)
+report_json: report.json
+log_file: eqcheck.log
+trace_vcd: trace.vcd
+endef
+export equiv_paired_job
+
+# equiv_paired_run NAME GOLDEN NETLIST BOXES: both netlists without scan_out,
+# which the synthesized one ties low and the routed one drives from the
+# chains.
+define equiv_paired_run
+@test -f $(4) || { echo "no $(4): check the synthesis against the RTL first"; exit 1; }
+@rm -rf $(EQUIV_ROOT)/equiv_$(1) && mkdir -p $(EQUIV_ROOT)/equiv_$(1)/in
+@printf '%s\n' "$$equiv_paired_job" > $(EQUIV_ROOT)/equiv_$(1)/job.yaml
+$(DROP_SCAN_OUT) < $(2) > $(EQUIV_ROOT)/equiv_$(1)/in/golden.v
+$(DROP_SCAN_OUT) < $(3) > $(EQUIV_ROOT)/equiv_$(1)/in/net.v
+cp $(4) $(EQUIV_ROOT)/equiv_$(1)/in/ref.v.boxes
+$(call equiv_check,$(1))
 endef
 
 # The routed netlist drives scan_out from the chains, which the RTL ties
@@ -86,3 +130,4 @@ DROP_SCAN_OUT := perl -0777 -pe 's{\A(.*?module\s+\w+\s*\()(.*?)(\);)}{my ($$hea
 
 EQUIV_FINAL_RUN = $(call equiv_run,final,$(RESULTS_DIR)/6_final.v,--remove-port scan_out,$(DROP_SCAN_OUT))
 EQUIV_SYNTH_RUN = $(call equiv_run,synth,$(RESULTS_DIR)/1_synth.v,,cat)
+EQUIV_ECO_RUN = $(call equiv_paired_run,eco,$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/6_final.v,$(EQUIV_ROOT)/equiv_synth/in/ref.v.boxes)
