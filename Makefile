@@ -181,13 +181,12 @@ equiv-synth: $(RESULTS_DIR)/1_synth.v
 # included, runs the project's own checks on each, then the sign-off command
 # on every check of each, one after the other. Outside CI: about an hour and
 # 36 GB. SIGNOFF_FLAGS and B_SIGNOFF_FLAGS pass --release or --record to
-# either run. An own check that signoff/pending lists does not stop the recipe.
+# either run.
 SIGNOFF_FLAGS :=
 B_SIGNOFF_FLAGS :=
 .PHONY: signoff model
 signoff: gds routed-checks targets scan-shift xprop equiv \
-         b-gds b-routed-checks b-scan-shift b-xprop
-	$(MAKE) --no-print-directory b-equiv || { grep -q '^b-equiv[[:space:]]' signoff/pending && echo "b-equiv: missed, listed in signoff/pending"; }
+         b-gds b-routed-checks b-scan-shift b-xprop b-equiv
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) $(B_SIGNOFF_FLAGS)
 

@@ -97,8 +97,11 @@ b-ir-points: $(B_RESULTS)/6_final.def
 b-scan-shift: $(CELL_MODELS) $(B_RESULTS)/6_final.def
 	$(SCAN_SHIFT_ENV) bash checks/scan_shift.sh $(B_RESULTS)/6_final.v $(B_RESULTS)/scan_chains.txt $(B_DIR)/checks/scan_shift
 
+# In two steps, as the sign-off proves it: the stepping B synthesis against
+# the patched RTL (make b-equiv-synth), then the ECO's netlist against that
+# synthesis with the registers paired by name.
 b-equiv: RESULTS_DIR = $(B_RESULTS)
 b-equiv: CHECK_DIR = $(B_DIR)/checks
 b-equiv: VERILOG_FILES = $(B_VERILOG_FILES)
-b-equiv: $(B_RESULTS)/6_final.def
-	$(EQUIV_FINAL_RUN)
+b-equiv: b-equiv-synth $(B_RESULTS)/6_final.def
+	$(EQUIV_ECO_RUN)
