@@ -1,0 +1,139 @@
+"""Counts the distinct windows that runs of the sign-off's drc check have seen on one die.
+
+Each run leaves one GDS clip for each window that its deck checked (drc/windowN.gds in the run's
+folder) and a note in report.json: "the deck ran on N of the die's M windows". The die is cut into
+equal columns and rows, as many as windows of 10 um need, and the two must give M. A clip holds the
+window's shapes, cut to it with a small margin, and straps or rows that cross it whole. Along each
+axis, the window that holds the most layers' shapes within itself and 2 um gives the clip's column
+or row, if it holds a layer that the next best does not, and the next best none that it lacks.
+Prints each run's windows and the union over all runs.
+
+The count fails on a run folder without clips or without that note, on runs whose die or window
+count differ, on a clip count other than N, on two clips in one window, and on a clip whose best
+window holds fewer than five layers or is not told apart from the next so. Runs with the python that
+has the klayout module.
+"""
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+MARGIN_UM = 2.0
+MIN_LAYERS = 5
+NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+
+
+class CountError(Exception):
+    pass
+
+
+def read_note(run):
+    report = run / "report.json"
+    if not report.is_file():
+        raise CountError(f"{run}: no report.json")
+    data = json.loads(report.read_text())
+    drc = data.get("checks", {}).get("drc")
+    if not drc:
+        raise CountError(f"{run}: report.json has no drc check")
+    for note in drc.get("notes", []):
+        match = NOTE.search(note)
+        if match:
+            return int(match.group(1)), int(match.group(2))
+    raise CountError(f"{run}: the drc check has no note on its windows")
+
+
+def clip_window(path):
+    """The die and the window (column, row) of one clip, with the die's columns and rows."""
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    if top is None:
+        raise CountError(f"{path}: no top cell")
+    die = top.dbbox()
+    columns = math.ceil(die.width() / WINDOW_UM - 1e-9)
+    rows = math.ceil(die.height() / WINDOW_UM - 1e-9)
+    boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
+    boxes = [box for box in boxes if not box.empty()]
+    window = []
+    for axis, count, start, length in ((0, columns, die.left, die.width()), (1, rows, die.bottom, die.height())):
+        size = length / count
+        spans = [(box.left, box.right) if axis == 0 else (box.bottom, box.top) for box in boxes]
+        # Each layer cut to the clip lies within its window and a margin; straps and rows that cross
+        # the clip do not, and a window beside it holds few of the layers.
+        fits = []
+        for index in range(count):
+            low = start + index * size - MARGIN_UM
+            high = start + (index + 1) * size + MARGIN_UM
+            fits.append({layer for layer, (lo, hi) in enumerate(spans) if lo >= low and hi <= high})
+        ranked = sorted(range(count), key=lambda index: -len(fits[index]))
+        best = ranked[0]
+        second = ranked[1] if count > 1 else None
+        own = len(fits[best] - fits[second]) if second is not None else len(fits[best])
+        other = len(fits[second] - fits[best]) if second is not None else 0
+        if len(fits[best]) < MIN_LAYERS or own == 0 or other > 0:
+            raise CountError(f"{path}: no one window along {'xy'[axis]} holds its layers ({len(fits[best])} layers"
+                             f" in the best, {own} of them in no other; {other} only in the next)")
+        window.append(best)
+    return die, columns, rows, tuple(window)
+
+
+def count_run(run):
+    checked, total = read_note(run)
+    clips = sorted((run / "drc").glob("window*.gds"))
+    if not clips:
+        raise CountError(f"{run}: no window clips in {run / 'drc'}")
+    if len(clips) != checked:
+        raise CountError(f"{run}: {len(clips)} clips, but the note says {checked} windows")
+    windows = set()
+    die_size = None
+    for clip in clips:
+        die, columns, rows, window = clip_window(clip)
+        size = (round(die.width(), 3), round(die.height(), 3))
+        if die_size is None:
+            die_size = size
+        elif size != die_size:
+            raise CountError(f"{clip}: die {size} differs from {die_size}")
+        if columns * rows != total:
+            raise CountError(f"{clip}: {columns} x {rows} windows of {WINDOW_UM:g} um, but the note says {total}")
+        windows.add(window)
+    if len(windows) != checked:
+        raise CountError(f"{run}: {checked} clips fall in {len(windows)} distinct windows")
+    return die_size, total, windows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("runs", nargs="+", help="folders of sign-off runs that ran drc")
+    parser.add_argument("--list", action="store_true", help="print each window as column,row")
+    args = parser.parse_args()
+    union = set()
+    die_size = None
+    total = None
+    try:
+        for name in args.runs:
+            run = Path(name)
+            size, windows_on_die, windows = count_run(run)
+            if die_size is None:
+                die_size, total = size, windows_on_die
+            elif (size, windows_on_die) != (die_size, total):
+                raise CountError(f"{run}: die {size} with {windows_on_die} windows differs from the first run's")
+            new = len(windows - union)
+            union |= windows
+            print(f"{run}: {len(windows)} windows, {new} not seen in the runs before")
+    except CountError as error:
+        print(f"FAIL drc_windows: {error}")
+        return 1
+    print(f"union: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}% of the die"
+          f" {die_size[0]:g} x {die_size[1]:g} um) over {len(args.runs)} runs")
+    if args.list:
+        print(" ".join(f"{column},{row}" for column, row in sorted(union)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
