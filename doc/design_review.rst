@@ -11,7 +11,9 @@ Rows 1 to 14 restate the findings of the architecture review
 (*Canvasback-MLB design review of the architecture plan*, section Findings), in
 its order. Rows 15 to 20 are the cases of a second review of the revised plan, rows 21 to 32 those of a third review of the specification after it took those fixes, and rows 33 and 34 come from the protocol models.
 Rows 35 to 43 are the cases of a review of the stepping B change, given to a
-fresh reviewer with only the requirements and the changed specification.
+fresh reviewer with only the requirements and the changed specification, and
+rows 44 to 47 those of a review of the values that stepping B gives to reads
+past the end of an array (specification, section Stepping B).
 Every fix is in the specification.
 
 .. list-table::
@@ -370,6 +372,41 @@ Every fix is in the specification.
      - ID bits [7:0] read 0x02 in stepping B. The integration notes give both
        revisions' chain lengths.
      - skip_write, scan shift simulation of stepping B
+   * - 44
+     - No run accessed 0x2400 to 0x2FFF, the only addresses whose bits
+       [12:10] give lanes 5 to 7. With the map's end moved to 0x3000, a read
+       of 0x2400 enters MAP_READ for lane 5, whose grant is now defined as
+       never, and the register port hangs, yet every run passed.
+     - medium
+     - The stepping B register run writes 0x2400 and 0x2404 between the
+       halves of a map write, reads 0x2400, 0x2404 and 0x2FFC (zero) and
+       then checks that the staged half was kept. With the end at 0x3000 it
+       fails on reg_ack.
+     - registers (stepping B)
+   * - 45
+     - The bench expected a map entry for any address from 0x1000 with bits
+       [1:0] not zero, where the RTL, the model and the interface read zero.
+       A read of 0x1001 failed against a correct design.
+     - low
+     - The stepping B bench returns zero for such addresses and reads
+       0x1001, 0x1006 and 0x0016. A map hit that ignores bits [1:0] fails
+       it. The base bench keeps the fault, and no base run reads such an
+       address.
+     - registers (stepping B)
+   * - 46
+     - The queue's reads of a bad lane are reached by lane fields 13 to 15
+       too, since the index is the field's low three bits, and by the head
+       held after such an event. No run sent a field other than 9.
+     - low
+     - The specification names both. The stepping B window run sends fields
+       5, 7, 13 and 15, and each is dropped and counted.
+     - window (stepping B)
+   * - 47
+     - Synthesis warns of six arrays, but map_grant is read in two states,
+       so the frozen RTL has seven open reads.
+     - low
+     - The specification says so. The padded copy gives no such warning.
+     - stepping B synthesis
 
 The architecture review's smaller points are fixed as well: a register map
 access takes the map port only in a cycle with no map read due, the flow takes

@@ -180,9 +180,12 @@
        net_base_known = wdata[12:0];
      else if (addr == 16'h000C)
        return_base_known = wdata[12:0];
-@@ -716,9 +726,9 @@
+@@ -715,10 +725,12 @@
+ 
    function automatic logic [31:0] expected_read(logic [15:0] addr);
      int lane;
++    if (addr[1:0] != 2'b00)
++      return '0;
      if (addr == 16'h0000)
 -      return {16'h4D4C, 8'(lanes), 8'h01};
 +      return {16'h4D4C, 8'(lanes), 8'h02};
@@ -192,6 +195,18 @@
      if (addr == 16'h0008)
        return {19'd0, net_base_known};
      if (addr == 16'h000C)
+@@ -735,10 +747,8 @@
+       return 32'((expect_drop_map > 16'hFFFF) ? 16'hFFFF : expect_drop_map);
+     if (addr == 16'h0050)
+       return 32'((expect_drop_return > 16'hFFFF) ? 16'hFFFF : expect_drop_return);
+-    if (addr >= 16'h1000) begin
++    if (addr >= 16'h1000 && int'(addr) < 16'h1000 + lanes * 16'h400) begin
+       lane = int'((addr - 16'h1000) >> 10);
+-      if (lane >= lanes)
+-        return '0;
+       return addr[2] ? map_known[lane][addr[9:3]][63:32] : map_known[lane][addr[9:3]][31:0];
+     end
+     return '0;
 @@ -877,6 +887,7 @@
      if (measure_on)
        measured_events += count;
@@ -244,7 +259,43 @@
      return_every = 8;
      return_delay_min = 4;
      return_delay_max = 12;
-@@ -2230,6 +2245,10 @@
+@@ -2059,8 +2074,11 @@
+   endtask
+ 
+   // RUN: DELTA WINDOW, LATE EVENTS AND DROPS
++  localparam int BAD_LANE_FIELDS [4] = '{5, 7, 13, 15};
++
+   task automatic run_window();
+     int first;
++    int bad_lanes;
+     logic [63:0] entry;
+     bring_up();
+     reg_write_word(16'h0008, 32'h0000_0155);
+@@ -2089,6 +2107,14 @@
+     send_word(0, 4, 7, random64(), first, 0);
+     send_word(1, 4, 8, random64(), first, 0);
+     send_raw_word(1, {net_base_known, 7'd0, 4'd9}, random64(), first);
++
++    // bad lane fields, whose low three bits name no lane at five lanes
++    bad_lanes = 0;
++    foreach (BAD_LANE_FIELDS[k])
++      if (BAD_LANE_FIELDS[k] >= lanes) begin
++        send_raw_word(k % 2, {net_base_known, 7'(12 + k), 4'(BAD_LANE_FIELDS[k])}, random64(), first);
++        bad_lanes++;
++      end
+     send_raw_word(1, {13'd0, 7'd5, 4'd0}, random64(), first);
+     send_word(1, 3, 10, random64(), first, 0);
+     send_word(1, 0, 3, random64(), first, 0);
+@@ -2117,7 +2143,7 @@
+     late_while_done_pending(1'b0);
+     late_while_done_pending(1'b1);
+     final_checks();
+-    check_counts(3, 5, 2, 2);
++    check_counts(3 + bad_lanes, 5, 2, 2);
+   endtask
+ 
+   // RUN: OVERFLOW SPILL AND REFILL
+@@ -2230,6 +2256,10 @@
      // fields and read-only registers
      reg_write_word(16'h0004, 32'hFFFF_FFFF);
      reg_expect(16'h0004);
@@ -255,7 +306,45 @@
      reg_write_word(16'h0008, 32'hFFFF_E001);
      reg_expect(16'h0008);
      reg_write_word(16'h0008, 32'h0000_1ABC);
-@@ -2275,6 +2294,7 @@
+@@ -2242,6 +2272,7 @@
+     reg_write_word(16'h0024, 32'd17);
+     for (int p = 1; p <= 5; p++)
+       reg_expect(16'(16'h0010 + 4 * p));
++    reg_expect(16'h0016);
+     reg_write_word(16'h0000, 32'h0);
+     reg_expect(16'h0000);
+ 
+@@ -2250,6 +2281,8 @@
+     load_map(lanes - 1, 127, 1, 0);
+     reg_expect(map_address(0, 0));
+     reg_expect(map_address(0, 0) + 16'd4);
++    reg_expect(16'h1001);
++    reg_expect(16'h1006);
+     reg_expect(map_address(lanes - 1, 127));
+     reg_expect(map_address(lanes - 1, 127) + 16'd4);
+     reg_write_word(map_address(9, 1), 32'hFFFF_FFFF);
+@@ -2266,6 +2299,20 @@
+     reg_expect(map_address(3, 4));
+     reg_expect(map_address(3, 4) + 16'd4);
+ 
++    // Past the last lane's map (0x2400 to 0x2FFF at five lanes) a write changes nothing and a read
++    // returns 0. The MAP_LOW write there must not replace the staged low half, which the MAP_HIGH write
++    // of lane LANES - 1, slot 127 then commits.
++    entry = map_value(gate_base(lanes - 1, 127), 24, 3);
++    reg_write_word(map_address(lanes - 1, 127), entry[31:0]);
++    reg_write_word(map_address(lanes, 0), 32'hFFFF_FFFF);
++    reg_write_word(map_address(lanes, 0) + 16'd4, 32'h0000_0003);
++    reg_expect(map_address(lanes, 0));
++    reg_expect(map_address(lanes, 0) + 16'd4);
++    reg_expect(16'h2FFC);
++    reg_write_word(map_address(lanes - 1, 127) + 16'd4, entry[63:32]);
++    reg_expect(map_address(lanes - 1, 127));
++    reg_expect(map_address(lanes - 1, 127) + 16'd4);
++
+     // a core reset between the two halves of a map write
+     entry = map_value(gate_base(1, 5), 32, 1);
+     reg_write_word(map_address(1, 5), entry[31:0]);
+@@ -2275,6 +2322,7 @@
      reg_expect(map_address(1, 5));
      reg_expect(map_address(1, 5) + 16'd4);
      reg_expect(16'h0008);
@@ -263,7 +352,7 @@
  
      // map writes and reads on a lane that is busy with words
      load_map(2, 10, 64, 2);
-@@ -2637,41 +2657,487 @@
+@@ -2637,41 +2685,487 @@
      check_counts(0, 0, 0, 0);
    endtask
  
@@ -783,7 +872,7 @@
      for (int p = 0; p < 2; p++) begin
        word_in_valid[p] = 1'b0;
        word_in_net[p] = '0;
-@@ -2681,6 +3147,7 @@
+@@ -2681,6 +3175,7 @@
        accepted_count[p] = 0;
        previous_out_ready[p] = 1'b0;
        previous_out_word[p] = '0;
@@ -791,7 +880,7 @@
      end
      for (int p = 0; p < PORTS; p++) begin
        gate_out_credit[p] = '0;
-@@ -2691,21 +3158,13 @@
+@@ -2691,21 +3186,13 @@
        overrun_left[p] = 0;
        overrun_event[p] = '0;
        last_in_credit_cycle[p] = 0;
@@ -815,7 +904,7 @@
      next_grant = 0;
      grant_limit = -1;
      granted = 0;
-@@ -2751,6 +3210,89 @@
+@@ -2751,6 +3238,89 @@
      latency_on = 1'b0;
      latency_max = 0;
      latency_samples = 0;
@@ -905,7 +994,7 @@
      enter_core_reset();
      clear_core_state();
  
-@@ -2768,24 +3310,16 @@
+@@ -2768,24 +3338,16 @@
      join_none
  
      $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
