@@ -1123,11 +1123,12 @@ against a new synthesis does not, since it also tries states that the block
 never reaches. Stepping B therefore gives each such read a value, and the ECO
 builds the same value into the routed base.
 
-The list comes from the warnings on the patched copy: synthesis names six
-reads that can pass the end of an array. Verilator's lint with
--Wall and the simulator's elaboration warn of none of them. Every case
-statement of the RTL has a default, no x is assigned, and nothing divides, so
-there is no other such place.
+The list comes from the warnings of synthesis, which names six arrays that
+can be read past their end in the frozen RTL (seven reads, since map_grant is
+read in MAP_WRITE and in MAP_READ) and none in the patched copy. Verilator's
+lint with -Wall and the simulator's elaboration warn of none of them. Every
+case statement of the RTL has a default, no x is assigned, and nothing
+divides, so there is no other such place.
 
 .. list-table::
    :header-rows: 1
@@ -1146,8 +1147,9 @@ there is no other such place.
      - No grant. Nothing: no register of the base netlist differs from that
    * - ``fifo_room``, ``fifo_empty``, ``region_room`` ``[lane]`` (queue, head
        decode)
-     - Yes, by an event whose lane field is 5 to 7. It is bad, so the value
-       decides nothing
+     - Yes, by an event whose lane field is 5 to 7 or 13 to 15 (the index
+       is the field's low three bits), and by its head held after it is
+       taken. Such an event is bad, so the value decides nothing
      - Zero. Nothing: no register or macro pin of the base netlist differs
    * - ``region_write[lane]`` (queue, head decode, into the overflow array's
        write address)
@@ -1157,7 +1159,7 @@ there is no other such place.
 
 Each array is padded to eight entries, with zero beyond the lanes, as
 ``lane_enable`` already is. No port of the block changes in any reachable
-state. The base RTL stays frozen with its six open reads; its netlist is
+state. The base RTL stays frozen with its seven open reads; its netlist is
 proved against it, where an x matches any value.
 
 The patch to the RTL, the reference model and the testbench is kept in
