@@ -160,8 +160,9 @@ check-selftest: scan-shift-selftest xprop-selftest
 # The sign-off's deck sees a share of the die's windows in each run, and
 # --seed draws others. drc-seed-NAME-SEED runs drc alone on revision NAME
 # with one seed, in a folder of its own, and drc-windows-NAME counts the
-# windows that all such runs of NAME saw together. A seed of 0 stands for the
-# default draw. The layout is not rebuilt here.
+# windows that all such runs of NAME and its last whole sign-off saw
+# together. A seed of 0 stands for the default draw. The layout is not
+# rebuilt here.
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 DRC_CONFIG_mlb := $(SIGNOFF_CONFIG)
 DRC_CONFIG_mlb_b := signoff/mlb_b.toml
@@ -172,8 +173,8 @@ drc-seed-%:
 	  --out build/signoff/drc_$(word 1,$(subst -, ,$*))_seed$(word 2,$(subst -, ,$*))
 
 drc-windows-%:
-	$(KLAYOUT_PYTHON) checks/drc_windows.py $(sort $(wildcard build/signoff/drc_$*_seed*)) \
-	  $(if $(wildcard build/signoff/drc_$*_seed*),,build/signoff/drc_$*_seed0)
+	$(KLAYOUT_PYTHON) checks/drc_windows.py $(patsubst %/drc,%,$(wildcard build/signoff/$*/drc)) \
+	  $(sort $(wildcard build/signoff/drc_$*_seed*))
 
 # OWN GATE-LEVEL CHECKS
 .PHONY: scan-shift xprop equiv equiv-synth scan-shift-selftest xprop-selftest
