@@ -38,3 +38,10 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 037,model-stepping-b,96d793d,make model,,,,,,,
 038,ci-clean-clone-2,8df0693,.ci/run (14 passed; b-equiv listed),,,,,,,
 039,ci-clean-clone-3,468a48b,.ci/run (14 passed; b-equiv failed and listed),,,,,,,
+040,equiv-defined-reads-tries,65f70ec,synthesis of padded copies against the 1.0 ECO netlist (paired),,,,,,,
+041,eco-b-defined-reads,857f32d,b-gds,9.7,0,5.9,0,0,,88697
+042,equiv-eco-two-step,7e18bcb,make b-equiv; signoff equiv and rtl only,,,,,,,
+043,checks-mlb-b-defined-reads,857f32d,b-routed-checks b-scan-shift b-xprop,9.7,0,5.9,0,0,,
+044,drc-seed-3-mlb-b,1848f24,signoff drc only,,,,,,,
+045,signoff-whole-mlb-b-defined-reads,88c6b36,signoff --record,6.3,0,5.8,0,0,,88697
+046,views-mlb-b-defined-reads,88c6b36,views-mlb_b and views-check-mlb_b,,,,,,,

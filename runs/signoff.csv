@@ -26,17 +26,17 @@ mlb_b,bench_other_lane_bit_events_per_cycle_t4,4
 mlb_b,bench_word_accepts_per_cycle,2
 mlb_b,bench_workload_window_end_ns,2231.1
 mlb_b,bench_workload_window_start_ns,1151.5
-mlb_b,cell_area_um2,12921.5
+mlb_b,cell_area_um2,12924.4
 mlb_b,core_area_um2,26782.8
 mlb_b,die_area_um2,28235.4
-mlb_b,eco_cells,325
+mlb_b,eco_cells,353
 mlb_b,excepted_endpoints,344
 mlb_b,exceptions,8
-mlb_b,hold_slack_ns,0.005773
+mlb_b,hold_slack_ns,0.005774
 mlb_b,max_delays_ns,0.9
 mlb_b,period_ns,0.9
 mlb_b,power_mw,164.399
-mlb_b,setup_slack_ns,0.006193
-mlb_b,synth_cells,76088
+mlb_b,setup_slack_ns,0.006303
+mlb_b,synth_cells,75390
 mlb_b,timed_endpoints,66230
-mlb_b,wire_length_um,673010
+mlb_b,wire_length_um,673268
