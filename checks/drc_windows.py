@@ -5,7 +5,8 @@ folder) and a note in report.json: "the deck ran on N of the die's M windows". T
 equal columns and rows, as many as windows of 10 um need, and the two must give M. A clip holds the
 window's shapes, cut to it with a small margin, and straps or rows that cross it whole. Along each
 axis, the window that holds the most layers' shapes within itself and 2 um gives the clip's column
-or row, if it holds a layer that the next best does not, and the next best none that it lacks.
+or row, if more layers lie within it alone than within the next best alone (a cell kept whole can
+reach past the margin).
 Prints each run's windows and the union over all runs.
 
 The count fails on a run folder without clips or without that note, on runs whose die or window
@@ -75,7 +76,7 @@ def clip_window(path):
         second = ranked[1] if count > 1 else None
         own = len(fits[best] - fits[second]) if second is not None else len(fits[best])
         other = len(fits[second] - fits[best]) if second is not None else 0
-        if len(fits[best]) < MIN_LAYERS or own == 0 or other > 0:
+        if len(fits[best]) < MIN_LAYERS or own <= other:
             raise CountError(f"{path}: no one window along {'xy'[axis]} holds its layers ({len(fits[best])} layers"
                              f" in the best, {own} of them in no other; {other} only in the next)")
         window.append(best)
