@@ -371,10 +371,10 @@ gave these largest differences, in ps.
      - 0.50 (``word_out0_valid``)
      - 0.10 (``gate_out3_valid[0]``)
 
-``make views-mlb_b views-check-mlb_b`` on the stepping B layout (run 030)
-gave the same largest differences within 0.01 ps: 0.00 to 0.01 ps in setup
-and hold, 0.63, 0.56 and 0.51 ps in the late clock-to-output of
-``word_out0_valid`` at SS, TT and FF.
+``make views-mlb_b views-check-mlb_b`` on the stepping B layout of release
+1.1 (run 046) gave the same largest differences within 0.01 ps: 0.00 to
+0.01 ps in setup and hold, 0.63, 0.56 and 0.51 ps in the late
+clock-to-output of ``word_out0_valid`` at SS, TT and FF.
 
 The check leaves out the LEF, the minimum period and pulse width arcs, and
 slews and loads other than the SDC's.
@@ -435,19 +435,20 @@ clocks and constraints are the same, and only the block's contents differ.
 Sign-off status
 ===============
 
-Release 1.0 is commit b616451, rebuilt and signed off from a clean clone in
-run 033. The base revision is signed off there at the release bars (SIGNOFF
-PASS, +5.8 ps of setup at SS and +5.8 ps of hold), on the same layout as run
-025. Every figure that rests on the macros' typical-only views (their timing
-and power, and so the drop) is an estimate.
+Release 1.1 is commit b37f4af, rebuilt and signed off from a clean clone in
+run RUN_REL. Both revisions are signed off there at the release bars (SIGNOFF
+PASS). The base revision has +5.8 ps of setup at SS and +5.8 ps of hold, on
+the same layout as run 025. Stepping B has +6.3 ps of setup at SS and
++5.8 ps of hold at FF, with 353 cells added by the ECO and none moved. The
+drop is 1.06% (VDD) and 1.26% (VSS) fed along the straps in both revisions,
+and 1.81% and 1.59% (base) or 1.58% (stepping B) fed at points (runs 024 and
+047). Every figure that rests on the macros' typical-only views (their timing
+and power, and so the drop) is an estimate. The hold margin advice above
+holds for both revisions.
 
-Stepping B is not signed off. Run 033 ended SIGNOFF OPEN with equiv the only
-open check. Its first whole sign-off (run 029) passed every check but two:
-equiv, on bit 0 of the register core's read data in a state that no access
-reaches (an out-of-range map read, x in the RTL, resolved differently by the
-base synthesis and by resynthesis), and record, which needed the revision's
-first recorded run. The rtl check, which compares the same netlist with the
-stepping B RTL, passed, as did gatesim, frozen, slack (+6.2 ps of setup at
-SS, +5.8 ps of hold at FF), drc and lvs. The drop is 1.06% (VDD) and 1.26%
-(VSS) fed along the straps and 1.81% and 1.58% fed at points (run 031), as in
-the base. The hold margin advice above holds for both revisions.
+Release 1.0 (commit b616451) signed off the base revision alone. Its
+stepping B differed from a new synthesis of its RTL in one register bit, in
+a state that no access reaches, because the RTL left a read past the end of
+an array open. In release 1.1 every such read has a value, the ECO builds the
+same value, and the two netlists are equal register by register. No port of
+stepping B behaves differently in a reachable state.

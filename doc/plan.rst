@@ -1108,7 +1108,8 @@ takes the place of blocked_q in lane l's pop.
 
 The ECO adds the four threshold flops and the eight port_short flops on
 existing core_clk leaves and in existing scan chains, the compare logic, the
-readback of CONTROL [11:8] and ID [7:0], and the skip selection, within 400
+readback of CONTROL [11:8] and ID [7:0], the skip selection and the values of
+reads past the end of an array (below), within 400
 cells added or moved, and keeps the clock tree, the macros and every other
 cell where it is. It is a script on the routed base database.
 

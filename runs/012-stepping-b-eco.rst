@@ -36,30 +36,40 @@ Before and after
 ----------------
 
 The base column is the rebuilt base layout, the stepping B column the ECO's
-result. Slack and drop come from the whole sign-off (run 025 for the base,
-run 029 for stepping B) unless the row says otherwise. Every figure that
+result of release 1.0, and the last column the ECO after every read past the
+end of an array got a value (``runs/014-stepping-b-defined-reads.rst``).
+Slack and drop come from the whole sign-off (run 025 for the base, run 029
+and run 045 for stepping B) unless the row says otherwise. Every figure that
 touches the SRAMs rests on their typical-only views and is an estimate.
 
-============================================== ================ ================
-Figure                                         Base             Stepping B
-============================================== ================ ================
-Cells added, moved, resized (frozen check)     n.a.             325, 0, 0
-Cells added plus moved (goal at most 400)      n.a.             325
-Placed cells                                   88,344           88,669
-Setup slack at SS, sign-off                    +5.8 ps          +6.2 ps
-Hold slack, sign-off (FF)                      +5.8 ps          +5.8 ps
-Setup at SS / hold at FF, flow's extraction    +9.6 / +5.9 ps   +9.6 / +5.9 ps
-Select loop, routed setup slack                +160.8 ps        +160.7 ps
-Select loop, routed hold slack                 +39.8 ps         +39.7 ps
-Select loop box (um)                           (4.7 88.0)       unchanged
+============================================== ================ ================ ================
+Figure                                         Base             Stepping B 1.0   Stepping B 1.1
+============================================== ================ ================ ================
+Cells added, moved, resized (frozen check)     n.a.             325, 0, 0        353, 0, 1
+Cells added plus moved (goal at most 400)      n.a.             325              353
+Nets rerouted (frozen check)                   n.a.             641              712
+Placed cells                                   88,344           88,669           88,697
+Setup slack at SS, sign-off                    +5.8 ps          +6.2 ps          +6.3 ps
+Hold slack, sign-off (FF)                      +5.8 ps          +5.8 ps          +5.8 ps
+Setup at SS / hold at FF, flow's extraction    +9.6 / +5.9 ps   +9.6 / +5.9 ps   +9.7 / +5.9 ps
+Select loop, routed setup slack                +160.8 ps        +160.7 ps        +160.6 ps
+Select loop, routed hold slack                 +39.8 ps         +39.7 ps         +39.7 ps
+Select loop box (um)                           (4.7 88.0)       unchanged        unchanged
                                                (50.6 131.2)
-Worst group register into the loop, setup      no path          +66.9 ps (lane 0)
-Blocked flag into the loop, setup              +253.1 ps        +184.4 ps
-Drop along the M9 straps, VDD / VSS            1.06% / 1.26%    1.06% / 1.26%
-Drop fed at 63 points a rail, VDD / VSS        1.81% / 1.59%    1.81% / 1.58%
-Router markers, sign-off DRC                   0, pass          0, pass
-Power on the workload                          165 mW           164.4 mW
-============================================== ================ ================
+Worst group register into the loop, setup      no path          +66.9 ps         +62.4 ps
+                                                                (lane 0)         (lane 0)
+Blocked flag into the loop, setup              +253.1 ps        +184.4 ps        +185.0 ps
+Drop along the M9 straps, VDD / VSS            1.06% / 1.26%    1.06% / 1.26%    1.06% / 1.26%
+Drop fed at 63 points a rail, VDD / VSS        1.81% / 1.59%    1.81% / 1.58%    1.81% / 1.58%
+Router markers, sign-off DRC                   0, pass          0, pass          0, pass
+Power on the workload                          165 mW           164.4 mW         164.4 mW
+Equivalence with the resynthesized netlist     n.a.             1 register       equal
+                                                                differs
+============================================== ================ ================ ================
+
+In the 1.1 column the resized cell is a base cell that the threshold swap
+after extraction moved to a faster threshold voltage in place, and the drop
+fed at points comes from ``make b-ir-points`` on the new layout.
 
 The loop figures come from ``LOOP_STAGE=6_final make tcl
 SCRIPT=flow/loop_report.tcl``, once on ``build/flow`` and once with
@@ -146,3 +156,7 @@ Not checked
   the ECO layout, at the typical corner only and with no other feed
   pattern. The point-fed row of the base is run 024's.
 - DRC ran on the sign-off's default 60 of 300 windows only.
+
+For release 1.1 the first point is closed by ``make b-equiv``
+(``runs/014-stepping-b-defined-reads.rst``), and DRC of the new layout ran
+with two more seeds (the README gives the windows covered).

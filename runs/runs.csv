@@ -42,6 +42,11 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 041,eco-b-defined-reads,857f32d,b-gds,9.7,0,5.9,0,0,,88697
 042,equiv-eco-two-step,7e18bcb,make b-equiv; signoff equiv and rtl only,,,,,,,
 043,checks-mlb-b-defined-reads,857f32d,b-routed-checks b-scan-shift b-xprop,9.7,0,5.9,0,0,,
-044,drc-seed-3-mlb-b,1848f24,signoff drc only,,,,,,,
+044,drc-seeds-3-4-mlb-b,1848f24,signoff drc only (seeds 3 and 4),,,,,,,
 045,signoff-whole-mlb-b-defined-reads,88c6b36,signoff --record,6.3,0,5.8,0,0,,88697
 046,views-mlb-b-defined-reads,88c6b36,views-mlb_b and views-check-mlb_b,,,,,,,
+047,ir-point-feeds-mlb-b-defined-reads,88c6b36,signoff power and ir only,,,,,,,88697
+048,loops-mlb-b-defined-reads,88c6b36,loop_report on 6_final,,,,,,,
+049,drc-seeds-0-1-2-base,12725f3,signoff drc only (default draw and seeds 1 and 2),,,,,,,88344
+050,release-1.1-clean-clone,b37f4af,make signoff (mlb --release; mlb_b --release),5.8,0,5.8,0,0,,88344
+051,ci-clean-clone-4,b37f4af,.ci/run (15 passed),,,,,,,

@@ -15,11 +15,12 @@ queue's overflow macro on the west side, the lane bands with their value
 stores and shadows mirrored around the logic, and the crossbar column on the
 east side under the gate-side pins. It was drawn from run 017, and the
 layout that release 1.0 rebuilds gives the same pixels (the supply drawing is
-hidden). Stepping B adds 325 cells to this layout and moves none. The
+hidden). Stepping B adds 353 cells to this layout and moves none. The
 second picture shows them highlighted on the routed stepping B layout with
-its wires hidden (`make b-image`): the threshold logic beside the register
-core in the upper left and the skip rule beside the crossbar's credit
-counters on the east side.
+its wires hidden (`make b-image`): the threshold and read data logic beside
+the register core in the upper left, the skip rule beside the crossbar's
+credit counters on the east side, and three cells at the overflow macro's
+write address pins.
 
 ![Stepping B, cells added by the ECO](doc/images/mlb_b_eco.png)
 
@@ -30,48 +31,47 @@ review table in `doc/design_review.rst` and the protocol models in
 each run that decided something. `tools/README.rst` names the tools that run
 each step.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b616451. `make signoff SIGNOFF_FLAGS=--release
-B_SIGNOFF_FLAGS=--record` on a clean clone of it (run 033) rebuilt both
-revisions from the checkout, the stepping B ECO included, with layouts byte
-for byte equal to the working builds, passed the project's own checks on
-both (apart from `make b-equiv`, which ended without an answer and is
-listed in `signoff/pending`), and ended:
+Release 1.1 is commit b37f4af. `make signoff SIGNOFF_FLAGS=--release
+B_SIGNOFF_FLAGS=--release` on a clean clone of it (run 050) rebuilt both
+revisions from the checkout, the stepping B ECO included, passed the
+project's own checks on both, `make b-equiv` among them, and ended:
 
 ```
 SIGNOFF PASS mlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF OPEN mlb_b (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS mlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-The base revision (`mlb`) is signed off at the release bars. Stepping B
-(`mlb_b`) is **not signed off**: the sign-off's equiv check finds one register
-(`regs.core.core_rdata[0]`) whose next state differs from the resynthesized
-netlist, in a state of the register core that no access reaches, and the
-project's own equivalence run of the ECO netlist ends without an answer.
-Both stand in `signoff/pending` with their cause (`runs/012-stepping-b-eco.rst`).
-The sign-off's rtl check proves the ECO netlist equal to the stepping B RTL
-register by register (two compare points on random cycles, as in the base),
-and every gate-level run of its testbench passes. The views and integration
-notes cover both revisions. Commits after b616451 change documents, the
-stepping B picture and make's prerequisites only, not the layouts.
+Both revisions are signed off at the release bars. Stepping B gives every
+read past the end of a lane array a value in its RTL patch, and its ECO
+builds the same values into the routed base, so the ECO netlist now equals
+the resynthesized netlist register by register
+(`runs/014-stepping-b-defined-reads.rst`). Both final DEFs and netlists
+are byte for byte equal to the working build from which the stepping B
+views were taken (`runs/015-release-1.1.rst`). Commits after b37f4af change
+documents, run records and the DRC window count, not the layouts or any
+input of the sign-off.
+
+Release 1.0 (commit b616451, run 033) signed off the base revision alone and
+left stepping B open on equiv.
 
 ## Status
 
 The RTL is frozen at commit aba6c8a, and stepping B is the patch in `eco/`
 applied to a copy of it. The outline was fixed from the frozen RTL at the
 62% starting utilization: a die of 142.668 x 197.91 um and a core of
-138.348 x 193.59 um (1.40 tall to 1 wide). Both columns come from run 033
-(the clean-clone build and sign-off of commit b616451) unless a row says
+138.348 x 193.59 um (1.40 tall to 1 wide). Both columns come from run 050
+(the clean-clone build and sign-off of commit b37f4af) unless a row says
 otherwise.
 
 | Target | Requirement | Base revision (`mlb`) | Stepping B (`mlb_b`) |
 |---|---|---|---|
-| Core clock, setup | 900 ps at SS, 5% OCV, 25 ps uncertainty | +5.8 ps | +6.2 ps |
+| Core clock, setup | 900 ps at SS, 5% OCV, 25 ps uncertainty | +5.8 ps | +6.3 ps |
 | Hold | at SS and FF, 8 ps uncertainty | +5.8 ps | +5.8 ps |
 | Port budgets | 405 ps word and sequencer ports, 585 ps gate ports, 4 ns register port | met (sdc, slack) | met (sdc, slack) |
-| Placed cells | about 80,000 | 88,344 (75,758 synthesized) | 88,669 (76,088 synthesized) |
-| ECO cells | at most 400 added or moved | | 325 added, 0 moved, 0 resized, 641 nets rerouted |
+| Placed cells | about 80,000 | 88,344 (75,758 synthesized) | 88,697 (75,390 synthesized) |
+| ECO cells | at most 400 added or moved | | 353 added, 0 moved, 1 resized in place, 712 nets rerouted |
 | Frozen | clock tree, macros, placement, pins, outline | | unchanged (frozen check) |
 | SRAM macros | 3 x LANES + 1 | 16 at LANES = 5 | 16 |
 | Starting utilization | 62% | 62.0% | as the base |
@@ -79,18 +79,19 @@ otherwise.
 | SLVT share | at most 32% of cells | 8.8% | 8.8% |
 | Scan | 16 chains, full scan | 15 x 1,018 core_clk flops, 91 reg_clk flops; shift simulation passes | 1,018 to 1,021 core_clk flops a chain, 91 reg_clk flops; shift simulation passes |
 | Routing | signals M1 to M7, M8 and M9 power | M2 to M7, zero router markers, DRC and LVS pass | M2 to M7, zero router markers, DRC and LVS pass |
+| DRC coverage | | 184 of 300 windows (61.3%) over the default draw and seeds 1 to 4 (runs 049 and 035) | 137 of 300 windows (45.7%) over the default draw and seeds 3 and 4 (runs 045 and 044) |
 | Latency | at most 8 cycles | 7 cycles | 7 cycles |
 | Throughput | 4 bit events a lane a cycle, 2 words a cycle | 4.000 and 2.000 | 4.000 and 2.000 (at T = 8) |
 | Skip rule | other lanes flow while one port is starved | | 4.000 bit events a lane a cycle at T = 4, 0.000 at T = 0 |
-| Static IR drop | at most 3% a rail | 1.06% VDD, 1.26% VSS along the M9 straps; 1.81% and 1.59% fed at points every 21.6 um (run 024) | 1.06% and 1.26% along the straps; 1.81% and 1.58% fed at points (run 031) |
+| Static IR drop | at most 3% a rail | 1.06% VDD, 1.26% VSS along the M9 straps; 1.81% and 1.59% fed at points every 21.6 um (run 024) | 1.06% and 1.26% along the straps; 1.81% and 1.58% fed at points (run 047) |
 | Power | | 165 mW on the sustained workload, 131 mW of it in the macros | 164 mW, 131 mW in the macros |
-| Coverage and mutants | 90% of lines and branches | 99.6% and 98.4%; mutants 100% and 95% at the release bars | 99.8% and 98.7%; mutants 100% and 100% |
-| Equivalence | netlists equal to the RTL | equiv and rtl pass; `make equiv` proves both netlists | equiv fails on one register (pending); rtl passes; `make b-equiv` no answer (pending) |
+| Coverage and mutants | 90% of lines and branches | 99.6% and 98.4%; mutants 100% and 95% at the release bars | 99.8% and 98.7%; mutants 100% and 95% at the release bars |
+| Equivalence | netlists equal to the RTL | equiv and rtl pass; `make equiv` proves both netlists | equiv and rtl pass; `make b-equiv` proves the synthesis against the RTL and the ECO netlist against the synthesis |
 
 Every figure that touches the SRAMs (their timing, power and so the drop)
-rests on their typical-only views and is an estimate. Two compare points of
-the rtl check (`regs.core.drop_return_pulse[1]` and `[2]`) rest on random
-cycles in both revisions.
+rests on their typical-only views and is an estimate. Compare points of the
+rtl check that rest on random cycles: `regs.core.drop_return_pulse[1]` and
+`[2]` in the base, `[1]` in stepping B.
 
 LANES was set to 5 after the first synthesis: eight lanes gave 114,723
 synthesized and 121,448 placed cells, six lanes 88,628 synthesized, and five
@@ -101,41 +102,44 @@ count follows as 3 x 5 + 1 = 16, not the 25 of an eight-lane block.
 
 Closed:
 - Specification, interface, integration notes and review table, with the
-  cases of the second review, a third review, the protocol models and the
-  stepping B review (rows 35 to 43) folded in.
+  cases of the second review, a third review, the protocol models, the
+  stepping B review (rows 35 to 43) and the review of its defined reads
+  (rows 44 to 47) folded in.
 - Protocol models of the messages and of the queue pipeline (`make model`).
   The queue model's free choice of each lane's pop covers the stepping B
   skip rule, and `make model` gives the same results on it.
 - RTL of every unit, reference model and self-checking testbench, and the
-  stepping B patch of all three (`eco/rtl.patch`, `eco/bench.patch`).
+  stepping B patch of all three (`eco/rtl.patch`, `eco/bench.patch`). The
+  stepping B RTL leaves no value open: the seven reads past the end of a
+  lane array that the frozen RTL has are padded with zero there, and the
+  specification lists each with whether an access reaches it.
 - The flow from RTL to GDS with scan chains, clock trees, routing, a hold ECO
   stage, fill, the supply mesh and the GDS merge, and the stepping B ECO
   stage on the routed base (`make b-gds`), with the project's own target,
   scan shift, four-state and equivalence checks on both.
-- The base revision's whole sign-off at the release bars (run 033), the
+- Whole sign-off of both revisions at the release bars (run 050), the
   supply mesh with its point-fed drop, the routed loop figures
-  (`runs/loops.rst`) and the clock gate bench, which catches mutant 108 in
-  the sign-off's mutant check (not counted at the release bars).
+  (`runs/loops.rst`) and the clock gate bench, which catches the mutant
+  that holds lane 0's clock enable on (108 in the base, 107 in stepping B)
+  in the sign-off's mutant check (not counted at the release bars).
+- Stepping B's ECO within the frozen layout (353 cells added, none moved) and
+  its equivalence with the resynthesized netlist, by the sign-off's equiv
+  check and by `make b-equiv` in two steps.
 - Hand-off views of both revisions (`make views`, `make views-check`): GDS,
   LEF abstract, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC by
   mode. The view check passes on both (the base on the layout of commit
-  66d0260, stepping B in run 030).
-- Stepping B's ECO within the frozen layout (325 cells added, none moved),
-  its testbench, coverage and mutants, gatesim, rtl, timing, drop, DRC and
-  LVS (run 029 and run 033).
+  66d0260, stepping B on the released layout, run 046).
 
 Open:
-- Stepping B's equiv check: `regs.core.core_rdata[0]` differs from the
-  resynthesized netlist only when the register core is in MAP_DATA with an
-  address outside the map, where the RTL reads an out-of-range lane (x).
-  Five rewrites of that read or of the ID change in a copy of the patch
-  each left the resynthesized netlist different from the ECO's on some bit.
-  `make b-equiv` ends without an answer in five forms.
-  Both are in `signoff/pending`; stepping B is not signed off.
-- DRC of the base with the sign-off's other window draws: seeds 1 and 2
-  (run 027) and 3 and 4 (run 035) pass, each on 60 of the die's 300
-  windows. The count of distinct windows over the seeds was not taken, so
-  how much of the die the five draws cover together is not known.
+- DRC sees a share of each die. The sign-off's deck checks 60 of the
+  die's 300 windows in a run, and `make drc-windows-NAME` counts the
+  distinct windows that a revision's runs saw together: 184 of the base's
+  over five draws and 137 of stepping B's over three, all clean. The other
+  windows were never run through the deck; the router's own check covers
+  the whole die with zero markers.
+- The base bench's expected read data for a map address with bits [1:0] not
+  zero is wrong (design review row 45). No base run reads such an address,
+  so it fails nothing; the stepping B bench has the fix.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -165,16 +169,16 @@ reset simulation (`make xprop`), the self-tests of the project's own checks
 patched copy (`make b-signoff-quick`), the ECO stage on the routed base
 (`make b-gds`), the same target, scan shift and four-state checks on its
 layout (`make b-routed-checks b-scan-shift b-xprop`) and its equivalence
-(`make b-equiv`). A miss that `signoff/pending` lists is reported as such and
-does not fail the run. From a clean clone with an empty HOME it took 22 to
-23 minutes (runs 034, 038 and 039): 14 steps passed, and `make b-equiv` failed,
-ending without an answer, and was reported as listed in `signoff/pending`.
+(`make b-equiv`). A miss that `signoff/pending` lists would be reported as
+such and not fail the run; the list is empty. From a clean clone with an
+empty HOME it took 22 minutes (run 051) and passed all 15 steps.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make image`, `make sim` and
 `make sim-four-state` (every testbench run, two-state or four-state), `make model`,
 `make b-sim` (the stepping B bench), `make views` and `make views-check`,
-`make ir-points` and `make b-ir-points` (drop fed at points), and `make
-signoff`, which rebuilds both revisions to GDS, the ECO included, runs the
+`make ir-points` and `make b-ir-points` (drop fed at points),
+`make drc-seed-NAME-SEED` and `make drc-windows-NAME` (DRC with another
+window draw, and the windows seen), and `make signoff`, which rebuilds both revisions to GDS, the ECO included, runs the
 project's own checks on each and then the whole sign-off of each (about 70
 minutes and 36 GB, outside CI).
