@@ -1,19 +1,5 @@
-"""Counts the distinct windows that runs of the sign-off's drc check have seen on one die.
-
-Each run leaves one GDS clip for each window that its deck checked (drc/windowN.gds in the run's
-folder) and a note in report.json: "the deck ran on N of the die's M windows". The die is cut into
-equal columns and rows, as many as windows of 10 um need, and the two must give M. A clip holds the
-window's shapes, cut to it with a small margin, and straps or rows that cross it whole. Along each
-axis, the window that holds the most layers' shapes within itself and 2 um gives the clip's column
-or row, if more layers lie within it alone than within the next best alone (a cell kept whole can
-reach past the margin).
-Prints each run's windows and the union over all runs.
-
-The count fails on a run folder without clips or without that note, on runs whose die or window
-count differ, on a clip count other than N, on two clips in one window, and on a clip whose best
-window holds fewer than five layers or is not told apart from the next so. Runs with the python that
-has the klayout module.
-"""
+"""Counts the distinct DRC windows that sign-off runs saw on one die, from each run's window
+clips (drc/windowN.gds) and its note "the deck ran on N of the die's M windows"."""
 import argparse
 import json
 import math
@@ -64,8 +50,9 @@ def clip_window(path):
     for axis, count, start, length in ((0, columns, die.left, die.width()), (1, rows, die.bottom, die.height())):
         size = length / count
         spans = [(box.left, box.right) if axis == 0 else (box.bottom, box.top) for box in boxes]
-        # Each layer cut to the clip lies within its window and a margin; straps and rows that cross
-        # the clip do not, and a window beside it holds few of the layers.
+        # A clip holds its window's shapes cut with a small margin, and straps, rows and cells that
+        # cross its edge whole. The window that holds the most layers wins, if more layers lie
+        # within it alone than within the next best alone.
         fits = []
         for index in range(count):
             low = start + index * size - MARGIN_UM

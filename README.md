@@ -16,8 +16,8 @@ stores and shadows mirrored around the logic, and the crossbar column on the
 east side under the gate-side pins. It was drawn from run 017, and the
 layout that release 1.0 rebuilds gives the same pixels (the supply drawing is
 hidden). Stepping B adds 353 cells to this layout and moves none. The
-second picture shows them highlighted on the routed stepping B layout with
-its wires hidden (`make b-image`): the threshold and read data logic beside
+second picture shows them highlighted on the routed stepping B layout of
+release 1.1 (runs 045 and 050) with its wires hidden (`make b-image`): the threshold and read data logic beside
 the register core in the upper left, the skip rule beside the crossbar's
 credit counters on the east side, and three cells at the overflow macro's
 write address pins.
