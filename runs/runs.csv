@@ -51,3 +51,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 050,release-1.1-clean-clone,b37f4af,make signoff (mlb --release; mlb_b --release),5.8,0,5.8,0,0,,88344
 051,ci-clean-clone-4,b37f4af,.ci/run (15 passed),,,,,,,
 052,ci-clean-clone-5,13fae46,.ci/run (15 passed),,,,,,,
+053,ci-clean-clone-6,775675d,.ci/run (15 passed),,,,,,,

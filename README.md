@@ -172,8 +172,9 @@ layout (`make b-routed-checks b-scan-shift b-xprop`) and its equivalence
 (`make b-equiv`). A miss that `signoff/pending` lists would be reported as
 such and not fail the run; the list is empty. From a clean clone with an
 empty HOME it passed all 15 steps on commit b37f4af in 22 minutes, beside the
-release run (run 051), and on commit 13fae46 in 14 minutes alone (run 052).
-The commit after 13fae46 adds only this run to the table and the README.
+release run (run 051), on commit 13fae46 in 14 minutes alone (run 052) and
+on commit 775675d in 13 minutes (run 053). The commit after 775675d adds only
+this run to the table and the README.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make image`, `make sim` and
