@@ -19,8 +19,8 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 # side. The held words are sampled two or more cycles after the handshake level
 # that announces them, so their paths are bounded to one core period, which
 # keeps their skew under the synchronizer delay, and have no hold check.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
@@ -30,7 +30,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # that the pin reaches the synchronizer within a cycle, and has no hold check
 # because the second stage absorbs a late or early sample.
 set reset_pins [get_ports {core_rst_n reg_rst_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_pins
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # PORT BUDGET HELPER

@@ -1,5 +1,13 @@
+# GRADE
+# The core period and the port budgets in ps come from the configuration
+# (flow settings or the sign-off mode's variables), so that every grade
+# reads these same constraints.
+set core_period $::env(CORE_PERIOD)
+set core_port_budget $::env(CORE_PORT_BUDGET)
+set gate_port_budget $::env(GATE_PORT_BUDGET)
+
 # CLOCKS
-create_clock -name core_clk -period 900 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period 8000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -19,17 +27,17 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set core_side [at_mean_arrival core_clk]
 set core_inputs [get_ports -filter "direction == input" [concat {word_* seq_*} $core_scan]]
 set core_outputs [get_ports -filter "direction == output" [concat {word_* seq_*} $core_scan]]
-set_input_delay {*}$core_side -max 405 $core_inputs
+set_input_delay {*}$core_side -max $core_port_budget $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
-set_output_delay {*}$core_side -max 405 $core_outputs
+set_output_delay {*}$core_side -max $core_port_budget $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # GATE-SIDE PORTS
 set gate_inputs [get_ports -filter "direction == input" gate_*]
 set gate_outputs [get_ports -filter "direction == output" gate_*]
-set_input_delay {*}$core_side -max 585 $gate_inputs
+set_input_delay {*}$core_side -max $gate_port_budget $gate_inputs
 set_input_delay {*}$core_side -min 0 $gate_inputs
-set_output_delay {*}$core_side -max 585 $gate_outputs
+set_output_delay {*}$core_side -max $gate_port_budget $gate_outputs
 set_output_delay {*}$core_side -min 0 $gate_outputs
 
 # REGISTER PORT

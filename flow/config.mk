@@ -25,6 +25,14 @@ export CORNERS := slow fast
 # an asynchronous control. SDF* and ICG* stay usable for scan and clock gates.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# CORE PERIOD AND PORT BUDGETS
+# In ps, read by the constraints. The word and sequencer ports take 45% of
+# the period and the gate-side ports 65%.
+export CORE_PERIOD := 900
+export CORE_PORT_BUDGET := 405
+export GATE_PORT_BUDGET := 585
+grade_settings := CORE_PERIOD CORE_PORT_BUDGET GATE_PORT_BUDGET
+
 # SYNTHESIS
 export VERILOG_FILES := rtl/mlb_pkg.sv $(filter-out rtl/mlb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_FILE := constraints/mlb_func.sdc
@@ -32,7 +40,7 @@ export SDC_FILES := constraints/mlb_func.sdc constraints/mlb_common.sdc
 export SYNTH_LIB_FILES := $(call cell_libs,LVT,SS) $(ADDITIONAL_LIBS)
 export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
-synth_settings := DESIGN_NAME SYNTH_LIB_FILES DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+synth_settings := $(grade_settings) DESIGN_NAME SYNTH_LIB_FILES DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 
 # FLOORPLAN
 # The outline was fixed at RTL freeze (commit aba6c8a). The scan netlist then

@@ -12,10 +12,12 @@ gds = "$layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mlb_func.sdc"]
+vars = { CORE_PERIOD = "900", CORE_PORT_BUDGET = "405", GATE_PORT_BUDGET = "585" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlb_shift.sdc"]
+vars = { CORE_PERIOD = "900" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -28,10 +28,12 @@ max = 400
 [[mode]]
 name = "func"
 sdc = ["constraints/mlb_func.sdc"]
+vars = { CORE_PERIOD = "900", CORE_PORT_BUDGET = "405", GATE_PORT_BUDGET = "585" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlb_shift.sdc"]
+vars = { CORE_PERIOD = "900" }
 
 [[macro]]
 name = "fakeregfile_128x64"
