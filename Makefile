@@ -1,6 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 include $(sort $(wildcard tools/*.mk))
 include flow/config.mk
+ifeq ($(GRADE),fast)
+include fast/config.mk
+endif
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -10,7 +13,7 @@ export REPORTS_DIR := build/flow/reports
 export LOG_DIR := build/flow/logs
 FLOW_LOGS := $(LOG_DIR)
 
-.PHONY: all synth floorplan place cts route final gds flow image clean-flow tcl FORCE
+.PHONY: all synth floorplan place cts global-route route final gds flow image clean-flow tcl FORCE
 all: flow
 
 # STAGES
@@ -18,6 +21,7 @@ synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_4_pdn.odb
 place: $(RESULTS_DIR)/3_2_place.odb
 cts: $(RESULTS_DIR)/4_2_cts_repair.odb
+global-route: $(RESULTS_DIR)/5_1_global_route.odb
 route: $(RESULTS_DIR)/5_4_fill.odb
 final: $(RESULTS_DIR)/6_final.def
 gds: $(RESULTS_DIR)/6_final.gds
@@ -36,20 +40,20 @@ endef
 flow_common := flow/common.tcl flow/scan.tcl $(SET_RC_TCL) $(SDC_FILES)
 
 $(eval $(call digest,1_synth,$(VERILOG_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(synth_settings)))
-$(eval $(call digest,2_1_floorplan,$(RESULTS_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(flow_common),$(floorplan_settings),$(RESULTS_DIR)/1_synth.v))
-$(eval $(call digest,2_2_macros,$(RESULTS_DIR)/2_1_floorplan.odb flow/macros.tcl $(flow_common),$(macros_settings),$(RESULTS_DIR)/2_1_floorplan.odb))
-$(eval $(call digest,2_3_pins,$(RESULTS_DIR)/2_2_macros.odb flow/pins.tcl $(flow_common),$(pins_settings),$(RESULTS_DIR)/2_2_macros.odb))
-$(eval $(call digest,2_4_pdn,$(RESULTS_DIR)/2_3_pins.odb flow/pdn.tcl $(flow_common),$(pdn_settings),$(RESULTS_DIR)/2_3_pins.odb))
-$(eval $(call digest,3_1_global_place,$(RESULTS_DIR)/2_4_pdn.odb flow/global_place.tcl flow/loop_fences.tcl flow/loops.tcl flow/scan_stitch.tcl $(flow_common),$(global_place_settings),$(RESULTS_DIR)/2_4_pdn.odb))
-$(eval $(call digest,3_2_place,$(RESULTS_DIR)/3_1_global_place.odb flow/place.tcl flow/report.tcl $(flow_common),$(place_settings),$(RESULTS_DIR)/3_1_global_place.odb))
-$(eval $(call digest,4_1_cts,$(RESULTS_DIR)/3_2_place.odb flow/cts.tcl flow/report.tcl $(flow_common),$(cts_settings),$(RESULTS_DIR)/3_2_place.odb))
-$(eval $(call digest,4_2_cts_repair,$(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/scan_reorder.tcl flow/report.tcl $(flow_common),$(cts_repair_settings),$(RESULTS_DIR)/4_1_cts.odb))
-$(eval $(call digest,5_1_global_route,$(RESULTS_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/report.tcl $(flow_common),$(global_route_settings),$(RESULTS_DIR)/4_2_cts_repair.odb))
-$(eval $(call digest,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb flow/detail_route.tcl $(flow_common),$(route_settings),$(RESULTS_DIR)/5_1_global_route.odb))
-$(eval $(call digest,5_3_eco,$(RESULTS_DIR)/5_2_route.odb flow/hold_eco.tcl $(flow_common),$(eco_settings),$(RESULTS_DIR)/5_2_route.odb))
-$(eval $(call digest,5_4_fill,$(RESULTS_DIR)/5_3_eco.odb flow/fill.tcl $(flow_common),$(fill_settings),$(RESULTS_DIR)/5_3_eco.odb))
-$(eval $(call digest,5_5_mesh,$(RESULTS_DIR)/5_4_fill.odb flow/supply_mesh.tcl $(flow_common),$(mesh_settings),$(RESULTS_DIR)/5_4_fill.odb))
-$(eval $(call digest,6_final,$(RESULTS_DIR)/5_5_mesh.odb flow/final.tcl flow/report.tcl $(flow_common),$(final_settings),$(RESULTS_DIR)/5_5_mesh.odb))
+$(eval $(call digest,2_1_floorplan,$(RESULTS_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(flow_common),$(grade_settings) $(floorplan_settings),$(RESULTS_DIR)/1_synth.v))
+$(eval $(call digest,2_2_macros,$(RESULTS_DIR)/2_1_floorplan.odb flow/macros.tcl $(flow_common),$(grade_settings) $(macros_settings),$(RESULTS_DIR)/2_1_floorplan.odb))
+$(eval $(call digest,2_3_pins,$(RESULTS_DIR)/2_2_macros.odb flow/pins.tcl $(PIN_SOURCE_DEF) $(flow_common),$(grade_settings) $(pins_settings),$(RESULTS_DIR)/2_2_macros.odb))
+$(eval $(call digest,2_4_pdn,$(RESULTS_DIR)/2_3_pins.odb flow/pdn.tcl $(flow_common),$(grade_settings) $(pdn_settings),$(RESULTS_DIR)/2_3_pins.odb))
+$(eval $(call digest,3_1_global_place,$(RESULTS_DIR)/2_4_pdn.odb flow/global_place.tcl flow/loop_fences.tcl flow/loops.tcl flow/scan_stitch.tcl $(SPARE_SCRIPT) $(flow_common),$(grade_settings) $(global_place_settings),$(RESULTS_DIR)/2_4_pdn.odb))
+$(eval $(call digest,3_2_place,$(RESULTS_DIR)/3_1_global_place.odb flow/place.tcl flow/report.tcl $(flow_common),$(grade_settings) $(place_settings),$(RESULTS_DIR)/3_1_global_place.odb))
+$(eval $(call digest,4_1_cts,$(RESULTS_DIR)/3_2_place.odb flow/cts.tcl flow/report.tcl $(flow_common),$(grade_settings) $(cts_settings),$(RESULTS_DIR)/3_2_place.odb))
+$(eval $(call digest,4_2_cts_repair,$(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/scan_reorder.tcl flow/report.tcl $(flow_common),$(grade_settings) $(cts_repair_settings),$(RESULTS_DIR)/4_1_cts.odb))
+$(eval $(call digest,5_1_global_route,$(RESULTS_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/report.tcl $(flow_common),$(grade_settings) $(global_route_settings),$(RESULTS_DIR)/4_2_cts_repair.odb))
+$(eval $(call digest,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb flow/detail_route.tcl $(flow_common),$(grade_settings) $(route_settings),$(RESULTS_DIR)/5_1_global_route.odb))
+$(eval $(call digest,5_3_eco,$(RESULTS_DIR)/5_2_route.odb flow/hold_eco.tcl $(flow_common),$(grade_settings) $(eco_settings),$(RESULTS_DIR)/5_2_route.odb))
+$(eval $(call digest,5_4_fill,$(RESULTS_DIR)/5_3_eco.odb flow/fill.tcl $(flow_common),$(grade_settings) $(fill_settings),$(RESULTS_DIR)/5_3_eco.odb))
+$(eval $(call digest,5_5_mesh,$(RESULTS_DIR)/5_4_fill.odb flow/supply_mesh.tcl $(flow_common),$(grade_settings) $(mesh_settings),$(RESULTS_DIR)/5_4_fill.odb))
+$(eval $(call digest,6_final,$(RESULTS_DIR)/5_5_mesh.odb flow/final.tcl flow/report.tcl $(flow_common),$(grade_settings) $(final_settings),$(RESULTS_DIR)/5_5_mesh.odb))
 
 $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.digest
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
@@ -108,6 +112,11 @@ clean-flow:
 # A script of one's own in the flow's environment, such as a report on a checkpoint.
 tcl:
 	$(PNR_RUN) $(SCRIPT)
+
+# Every setup endpoint on the global routes, classed by interface and loop.
+.PHONY: endpoint-classes
+endpoint-classes: $(RESULTS_DIR)/5_1_global_route.odb flow/endpoint_classes.tcl flow/loops.tcl
+	$(PNR_RUN) flow/endpoint_classes.tcl 2>&1 | tee $(LOG_DIR)/endpoint_classes.log
 
 # CHECKS
 SIGNOFF := signoff
@@ -217,5 +226,5 @@ model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash model/protocol/run.sh
 
-# STEPPING B AND HAND-OFF VIEWS
-include $(sort $(wildcard eco/*.mk)) $(wildcard flow/views.mk)
+# STEPPING B, HAND-OFF VIEWS AND THE 1.25 GHZ GRADE
+include $(sort $(wildcard eco/*.mk)) $(wildcard flow/views.mk) fast/grade.mk

@@ -6,6 +6,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Buffers from synthesis are rebuilt by placement-aware repair.
 remove_buffers
 
+# SPARE CELLS
+if {[info exists ::env(SPARE_PITCH)] && $::env(SPARE_PITCH) ne ""} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # LOOP FENCES
 source [file join [file dirname [info script]] loop_fences.tcl]
 

@@ -37,6 +37,37 @@ for {set port 0} {$port < 8} {incr port} {
 set north [concat [names reg_*] [names seq_*] [names core_*] [names scan_*]]
 set_io_pin_constraint -pin_names $north -region top:*
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+# BASE PINS
+# A grade that drops into the base's floorplan takes every signal pin's
+# layer, shape and place from the base's pin stage instead.
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+  set tech [[ord::get_db] getTech]
+  set file [open $::env(PIN_SOURCE_DEF)]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units
+  set scale [expr {[$block getDbUnitsPerMicron] / double($def_units)}]
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of the base has no port here"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+      [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports [llength [lsearch -all -inline -not [lmap bterm [$block getBTerms] {$bterm getSigType}] POWER]]
+  set signal_ports [expr {$signal_ports - [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getSigType}] GROUND]]}]
+  if {$copied != $signal_ports} {
+    error "pins: $copied pins copied for $signal_ports signal ports"
+  }
+  puts "pins: $copied pins copied from $::env(PIN_SOURCE_DEF)"
+} else {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+}
 
 write_checkpoint 2_3_pins

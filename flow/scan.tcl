@@ -1,6 +1,7 @@
 # FLOPS
+# Spare flops stay off the chains until a metal-only change takes them.
 proc is_scan_flop {inst} {
-  string match SDFH* [[$inst getMaster] getName]
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]}
 }
 
 proc is_repeater {inst} {
