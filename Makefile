@@ -175,11 +175,18 @@ check-selftest: scan-shift-selftest xprop-selftest
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 DRC_CONFIG_mlb := $(SIGNOFF_CONFIG)
 DRC_CONFIG_mlb_b := signoff/mlb_b.toml
+DRC_CONFIG_mlb_fast := signoff/mlb_fast.toml
 
 drc-seed-%:
 	$(SIGNOFF) run $(DRC_CONFIG_$(word 1,$(subst -, ,$*))) --only drc \
 	  $(if $(filter-out 0,$(word 2,$(subst -, ,$*))),--seed $(word 2,$(subst -, ,$*))) \
 	  --out build/signoff/drc_$(word 1,$(subst -, ,$*))_seed$(word 2,$(subst -, ,$*))
+
+# drc-seeds-NAME runs the seeds of DRC_SEEDS one after the other, at low
+# priority beside other runs.
+DRC_SEEDS ?= 1 2 3 4
+drc-seeds-%:
+	for seed in $(DRC_SEEDS); do nice -n 19 $(MAKE) --no-print-directory drc-seed-$*-$$seed || exit 1; done
 
 drc-windows-%:
 	$(KLAYOUT_PYTHON) checks/drc_windows.py $(patsubst %/drc,%,$(wildcard build/signoff/$*/drc)) \

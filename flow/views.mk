@@ -1,11 +1,14 @@
 # HAND-OFF VIEWS
 # views-NAME writes the views of one revision from its routed layout into
 # build/views/NAME. The layout is not rebuilt here and must exist (make gds
-# for mlb, the stepping B target for mlb_b).
+# for mlb, the stepping B target for mlb_b, fast-gds for mlb_fast). A
+# grade's constraints read its own period and budgets (VIEWS_ENV_NAME).
 VIEWS_DIR := build/views
-VIEWS_NAMES := mlb mlb_b
+VIEWS_NAMES := mlb mlb_b mlb_fast
 VIEWS_LAYOUT_mlb := build/flow
 VIEWS_LAYOUT_mlb_b := build/b/flow
+VIEWS_LAYOUT_mlb_fast := build/fast/flow
+VIEWS_ENV_mlb_fast := CORE_PERIOD=800 CORE_PORT_BUDGET=360 GATE_PORT_BUDGET=520
 VIEWS_LAYOUT_FILES := 6_final.odb 6_final.def 6_final.v 6_final.gds
 VIEWS_SDC := constraints/mlb_views.sdc
 VIEWS_MODES := func shift
@@ -28,16 +31,16 @@ $(addprefix views-,$(VIEWS_NAMES)): views-%:
 	cp $(VIEWS_LAYOUT_$*)/6_final.gds $(VIEWS_DIR)/$*/$*.gds
 	cp $(VIEWS_LAYOUT_$*)/6_final.def $(VIEWS_DIR)/$*/$*.def
 	cp $(VIEWS_LAYOUT_$*)/6_final.v $(VIEWS_DIR)/$*/$*.v
-	VIEWS_LAYOUT=$(VIEWS_LAYOUT_$*) VIEWS_LEF=$(VIEWS_DIR)/$*/$*.lef VIEWS_SUPPLY_LAYER=$(VIEWS_SUPPLY_LAYER) \
+	$(VIEWS_ENV_$*) VIEWS_LAYOUT=$(VIEWS_LAYOUT_$*) VIEWS_LEF=$(VIEWS_DIR)/$*/$*.lef VIEWS_SUPPLY_LAYER=$(VIEWS_SUPPLY_LAYER) \
 	  $(PNR_RUN) flow/views_lef.tcl 2>&1 | tee $(VIEWS_DIR)/$*/logs/lef.log
 	for item in $(VIEWS_CORNERS); do \
 	  corner=$${item%%:*}; \
-	  RESULTS_DIR=$(VIEWS_LAYOUT_$*) SDC_FILE=$(VIEWS_SDC) CORNERS=$${item#*:} VIEWS_LIBRARY=$*_$$corner \
+	  $(VIEWS_ENV_$*) RESULTS_DIR=$(VIEWS_LAYOUT_$*) SDC_FILE=$(VIEWS_SDC) CORNERS=$${item#*:} VIEWS_LIBRARY=$*_$$corner \
 	    VIEWS_LIBERTY=$(VIEWS_DIR)/$*/$*_$$corner.lib VIEWS_SPEF=$(VIEWS_DIR)/$*/$*_$$corner.spef \
 	    $(PNR_RUN) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/$*/logs/timing_$$corner.log || exit 1; \
 	done
 	for mode in $(VIEWS_MODES); do \
-	  RESULTS_DIR=$(VIEWS_LAYOUT_$*) SDC_FILE=constraints/mlb_$$mode.sdc VIEWS_MODE_SDC=$(VIEWS_DIR)/$*/$*_$$mode.sdc \
+	  $(VIEWS_ENV_$*) RESULTS_DIR=$(VIEWS_LAYOUT_$*) SDC_FILE=constraints/mlb_$$mode.sdc VIEWS_MODE_SDC=$(VIEWS_DIR)/$*/$*_$$mode.sdc \
 	    $(PNR_RUN) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/$*/logs/sdc_$$mode.log || exit 1; \
 	done
 
@@ -58,7 +61,7 @@ $(addprefix views-check-,$(VIEWS_NAMES)): views-check-%:
 	@mkdir -p $(VIEWS_DIR)/$*/check
 	@for item in $(VIEWS_CORNERS); do \
 	  corner=$${item%%:*}; \
-	  VIEWS_DIR=$(VIEWS_DIR)/$* VIEWS_NAME=$* VIEWS_CORNER=$$corner CORNERS=$${item#*:} VIEWS_SDC=$(VIEWS_SDC) \
+	  $(VIEWS_ENV_$*) VIEWS_DIR=$(VIEWS_DIR)/$* VIEWS_NAME=$* VIEWS_CORNER=$$corner CORNERS=$${item#*:} VIEWS_SDC=$(VIEWS_SDC) \
 	    VIEWS_FIGURES=$(VIEWS_DIR)/$*/check/$*_$$corner.arcs VIEWS_CHECK_PORTS='$(VIEWS_CHECK_PORTS)' \
 	    timeout $(VIEWS_CHECK_TIMEOUT) $(PNR_RUN) checks/view_arcs.tcl > $(VIEWS_DIR)/$*/check/timing_$$corner.log 2>&1 \
 	    || { echo "FAIL views-check-$*: the block's timing run at $$corner failed, see $(VIEWS_DIR)/$*/check/timing_$$corner.log"; exit 1; }; \
