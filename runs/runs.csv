@@ -52,3 +52,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 051,ci-clean-clone-4,b37f4af,.ci/run (15 passed),,,,,,,
 052,ci-clean-clone-5,13fae46,.ci/run (15 passed),,,,,,,
 053,ci-clean-clone-6,775675d,.ci/run (15 passed),,,,,,,
+054,fast-start,6437401 (FAST_PATCH= ),global route at 800 ps,-18.6,-103.4,5.6,3,,17966,88791
+055,fast-rtl-done-last,6437401,global route at 800 ps,-13.4,-58.4,5.0,,,17876,88453
+056,fast-rtl-tree-compare,3493e9b,global route at 800 ps,27.0,0,5.8,2,,17977,88331
