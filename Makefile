@@ -234,4 +234,4 @@ model:
 	bash model/protocol/run.sh
 
 # STEPPING B, HAND-OFF VIEWS AND THE 1.25 GHZ GRADE
-include $(sort $(wildcard eco/*.mk)) $(wildcard flow/views.mk) fast/grade.mk
+include $(sort $(wildcard eco/*.mk)) $(wildcard flow/views.mk) fast/grade.mk fast/lockstep.mk

@@ -62,3 +62,7 @@ fast-signoff-quick: fast-src
 
 fast-signoff-slack: fast-gds
 	$(SIGNOFF) run $(FAST_CONFIG) --only frozen,slack,electrical --out build/signoff/mlb_fast_slack
+
+# LOCKSTEP
+# Both copies are made before the lockstep bench reads them (fast/lockstep.mk).
+fast-lockstep fast-lockstep-selftest: b-src fast-src
