@@ -17,11 +17,13 @@ export PIN_SOURCE_DEF := build/flow/2_3_pins.def
 pins_settings += PIN_SOURCE_DEF
 
 # SPARE CELLS
-# Clusters on a grid of this pitch in um leave no point of a row more than
-# 15 um from one.
+# Clusters on a grid of this pitch in um, and more where a macro pushes a
+# cluster aside, so that no point of a row lies farther than the reach in um
+# from one.
 export SPARE_PITCH := 21
+export SPARE_REACH := 15
 SPARE_SCRIPT := flow/spares.tcl
-global_place_settings += SPARE_PITCH
+global_place_settings += SPARE_PITCH SPARE_REACH
 
 # The grade's runs take the other half of the machine beside the base's.
 PNR_CPUS := 7-14

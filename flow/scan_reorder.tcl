@@ -241,13 +241,14 @@ foreach k [lsort -integer [dict keys $chains]] {
 }
 close $listing
 
-# Buffers that served only the old SI connections now drive nothing.
+# Buffers that served only the old SI connections now drive nothing. Spare
+# buffers drive nothing by design and stay.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![is_repeater $inst]} {
+    if {![is_repeater $inst] || [string match spare* [$inst getName]]} {
       continue
     }
     set net [[repeater_output $inst] getNet]
