@@ -163,6 +163,7 @@ ir-points: final
 check-selftest: scan-shift-selftest xprop-selftest
 	bash tests/check_targets_selftest.sh
 	bash tests/check_flow_slack_selftest.sh
+	bash tests/check_spares_selftest.sh
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_drc_windows_selftest.sh
 
 # DRC COVERAGE
@@ -214,18 +215,21 @@ equiv-synth: $(RESULTS_DIR)/1_synth.v
 	$(EQUIV_SYNTH_RUN)
 
 # WHOLE SIGN-OFF
-# Rebuilds both revisions to GDS, the stepping B ECO on the routed base
-# included, runs the project's own checks on each, then the sign-off command
-# on every check of each, one after the other. Outside CI: about an hour and
-# 36 GB. SIGNOFF_FLAGS and B_SIGNOFF_FLAGS pass --release or --record to
-# either run.
+# Rebuilds all three configurations to GDS (the base, stepping B's ECO on
+# the routed base, the 1.25 GHz grade), runs the project's own checks on
+# each, then the sign-off command on every check of each, one after the
+# other. SIGNOFF_FLAGS, B_SIGNOFF_FLAGS and FAST_SIGNOFF_FLAGS pass
+# --release or --record to each run.
 SIGNOFF_FLAGS :=
 B_SIGNOFF_FLAGS :=
+FAST_SIGNOFF_FLAGS :=
 .PHONY: signoff model
 signoff: gds routed-checks targets scan-shift xprop equiv \
-         b-gds b-routed-checks b-scan-shift b-xprop b-equiv
+         b-gds b-routed-checks b-scan-shift b-xprop b-equiv \
+         fast-gds fast-routed-checks fast-spares-check fast-scan-shift fast-xprop fast-equiv fast-lockstep
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) $(B_SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(FAST_CONFIG) $(FAST_SIGNOFF_FLAGS)
 
 # PROTOCOL MODELS
 # Outside CI: both Murphi models and their broken variants, about four minutes.

@@ -46,6 +46,16 @@ FAST_TARGETS := synth floorplan place cts global-route route final gds routed-ch
 $(addprefix fast-,$(FAST_TARGETS)): fast-%: fast-src $(RESULTS_DIR)/2_3_pins.odb
 	$(FAST_MAKE) $*
 
+# SPARE CELLS
+# Every cluster's cells and places are listed from the final DEF into a
+# committed file, and the clusters' mix, ties, open outputs, reach and their
+# absence from chains and clocks are checked.
+FAST_SPARES_LIST := doc/mlb_fast_spares.csv
+
+.PHONY: fast-spares-check
+fast-spares-check: fast-final
+	python3 checks/spares.py --def $(FAST_RESULTS)/6_final.def --lef $(TARGET_LEFS) --list $(FAST_SPARES_LIST)
+
 # PICTURE
 .PHONY: fast-image
 fast-image: doc/images/mlb_fast_routed.png
