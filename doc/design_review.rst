@@ -11,9 +11,12 @@ Rows 1 to 14 restate the findings of the architecture review
 (*Canvasback-MLB design review of the architecture plan*, section Findings), in
 its order. Rows 15 to 20 are the cases of a second review of the revised plan, rows 21 to 32 those of a third review of the specification after it took those fixes, and rows 33 and 34 come from the protocol models.
 Rows 35 to 43 are the cases of a review of the stepping B change, given to a
-fresh reviewer with only the requirements and the changed specification, and
-rows 44 to 47 those of a review of the values that stepping B gives to reads
-past the end of an array (specification, section Stepping B).
+fresh reviewer with only the requirements and the changed specification, rows
+44 to 47 those of a review of the values that stepping B gives to reads past
+the end of an array (specification, section Stepping B). Rows 48 to 52
+restate findings 15 to 19 of the architecture review's section Review of the
+1.25 GHz speed grade plan, with the grade's fixes (specification, section
+1.25 GHz grade).
 Every fix is in the specification.
 
 .. list-table::
@@ -407,6 +410,68 @@ Every fix is in the specification.
      - low
      - The specification says so. The padded copy gives no such warning.
      - stepping B synthesis
+   * - 48
+     - At 800 ps with a 360 ps budget, seq_done_ready into the ingress's
+       window class arrives at 1,072 ps against 1,033 ps required (-39 ps),
+       and word_in1_delta[2] fails by 38 ps. The RTL already classifies each
+       head against both window bases, but synthesis put the done handshake
+       ahead of 15 cells, and the word path carries a 161 ps borrow chain of
+       the delta's decrement. Moving the ingress trades one path for the
+       other, since the two pin groups lie 70 to 100 um apart.
+     - high
+     - The sequencer port holds granted + 1 and the upper bits + 1 of both
+       window bases in flops, loaded from their next values. The delta's
+       upper bits are compared with them instead of decremented, the late
+       compare is a four-level tree, and the done handshake selects last at
+       the class flops.
+     - runs 054 to 056 (run record: where the time goes at 800 ps)
+   * - 49
+     - The locked bench compares word_in ready, gate_out valid and event,
+       gate_in credit, seq_done_valid and seq_idle with the model in every
+       cycle. A stage that moves the first gate_out valid from cycle 7 to 8
+       fails every run on its first event, and a stage ahead of the window
+       class misclassifies an event held across a done handshake.
+     - high
+     - No stage is added. Both RTL changes are cycle for cycle the same at
+       every port, and the latency stays 7 cycles.
+     - stepping B bench on the grade's copy, lockstep bench and its self-test
+   * - 50
+     - The plan counted only the select loop's own registers (+160.6 ps at
+       900 ps). The store path (+85.8 ps at 900 ps) comes to about -14 ps at
+       800 ps, and stepping B's group register through the skip rule into the
+       pop (+62.4 ps) to about -38 ps. The base report lists only its 30
+       worst endpoints.
+     - high
+     - The grade starts from stepping B at 800 ps with every setup endpoint
+       listed by class. Every path into the select loop passed there
+       (+59.3 ps at global route), so no change was needed.
+     - run 054 (run record: where the time goes at 800 ps), endpoint classes
+       of every grade run
+   * - 51
+     - gate_in7_valid into entry_valid[31] takes 218 ps from pin to D, 65 ps
+       of it hold buffers on a shared net, and comes to about -19 ps at
+       520 ps. Pulling the port flops' clock leaf earlier buys no setup,
+       because the budgets count from the mean arrival. A leaf X ps early
+       gains X ps of hold and loses X ps of setup, and past 30 ps it fails
+       the sign-off's port register check.
+     - high
+     - No change was needed, since the starting run showed +10.1 ps for
+       gate_in into the return path at global route. The specification's
+       point on the clock leaf stands as the reason not to move the port
+       flops' leaves.
+     - run 054 (run record: where the time goes at 800 ps), port register
+       skew in the grade's sign-off
+   * - 52
+     - The gate-side budget was scaled with the period, yet the flight across
+       the die does not shrink. Kept in picoseconds, the 585 ps outside share
+       leaves the block 215 ps, less than the 218 ps that the base's gate_in
+       path takes before uncertainty and setup.
+     - medium
+     - A decision of the specification, not a relaxation of the base. The
+       chip's 1.25 GHz variant keeps every block's share of the cycle, so
+       the gate array meets its 65%, flight included, on its own side of the
+       pins, and the grade's limits hold 520 and 360 ps.
+     - sdc check of the grade's sign-off
 
 The architecture review's smaller points are fixed as well: a register map
 access takes the map port only in a cycle with no map read due, the flow takes

@@ -436,7 +436,7 @@ Sign-off status
 ===============
 
 Release 1.1 is commit b37f4af, rebuilt and signed off from a clean clone in
-run RUN_REL. Both revisions are signed off there at the release bars (SIGNOFF
+run 050. Both revisions are signed off there at the release bars (SIGNOFF
 PASS). The base revision has +5.8 ps of setup at SS and +5.8 ps of hold, on
 the same layout as run 025. Stepping B has +6.3 ps of setup at SS and
 +5.8 ps of hold at FF, with 353 cells added by the ECO and none moved. The

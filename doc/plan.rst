@@ -1171,6 +1171,156 @@ same throughput, and the register case, whose CONTROL readback now includes
 T. It adds runs of the rule (see Verification).
 
 
+1.25 GHz grade
+==============
+
+The chip's faster variant runs its evaluation quadrants at 1.25 GHz. Its
+bridge is the grade ``mlb_fast``, which has stepping B's function and closes at
+an 800 ps core period on the base revision's outline and pins. The base
+revision and stepping B stay as released and buildable, and the rest of this
+specification holds for the grade wherever this section gives no other figure.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Item
+     - Base (``mlb``)
+     - Grade (``mlb_fast``)
+   * - Function
+     - Base RTL
+     - Stepping B, synthesized whole rather than as an ECO, with the grade's
+       timing patch on top
+   * - Core clock, setup
+     - 900 ps at SS (0.63 V, 100 C)
+     - 800 ps at SS
+   * - Hold, uncertainty, derates, Vt mix
+     - Hold at SS and FF, uncertainty of 25 ps (setup) and 8 ps (hold), 5%
+       OCV (10% on the macros), SLVT at most 32% of cells
+     - The same
+   * - Word and sequencer ports
+     - 405 ps in and out (45%)
+     - 360 ps (45%)
+   * - Gate-side ports
+     - 585 ps in and out (65%)
+     - 520 ps (65%)
+   * - Register port, crossing and reset bounds
+     - 4 ns on reg_clk (125 MHz), bounds of 900 ps
+     - 4 ns, bounds of 800 ps
+   * - Latency
+     - 7 cycles, at most 8
+     - 7 cycles
+   * - Throughput
+     - 4 bit events a lane and 2 words a cycle
+     - The same a cycle, 12.5% more a second
+   * - Outline and pins
+     - Die 142.668 x 197.91 um, core 138.348 x 193.59 um
+     - The same die, core and pins, in the same order
+   * - Static drop
+     - At most 3% a rail, 3 mW a macro
+     - At most 3% a rail, 3.4 mW a macro (3 mW scaled from 1.11 to
+       1.25 GHz)
+   * - Scan
+     - 16 chains, full scan
+     - The same, spare flops aside
+   * - Spare cells
+     - None
+     - Clusters for metal-only changes (see Spare cells)
+
+The port budgets keep their share of the cycle, 45% and 65%. The engines, the
+sequencer and the gate array all move to the faster clock, and the chip's
+1.25 GHz variant keeps every block's share of the cycle. The gate array
+therefore meets its 65% at 800 ps, flight across the die included, on its own
+side of the pins. Kept in picoseconds, the 585 ps outside share would leave the
+block 215 ps, less than the 218 ps that the base's gate_in valid path already
+takes from pin to D. With 520 ps the gate-side inputs keep 800 - 520 - 25 =
+255 ps for the pin wire and setup (290 ps in the base), and the word and
+sequencer inputs keep 800 - 360 - 25 - 30 = 385 ps for logic and wire.
+
+Every configuration reads the same constraint files. The core period and the
+two budgets are settings (CORE_PERIOD, CORE_PORT_BUDGET and GATE_PORT_BUDGET,
+in ps), given in each configuration's flow settings and in the variables of
+its sign-off modes. The crossing and reset bounds take the core period.
+
+Timing changes to the RTL
+-------------------------
+
+The grade's RTL is stepping B's with a patch of its own, which make applies to
+a copy, so the base RTL and stepping B's patch do not change. The starting run
+at 800 ps, on stepping B's RTL as it is, failed only on the done handshake into
+the ingress's window classes. With that fixed, the late compare behind the
+word_in delta pins failed next. The patch makes two changes.
+
+#. Window terms in flops. The sequencer port registers three sums beside
+   granted and the base: after_done = granted + 1, after_done_upper_next =
+   after_done[15:2] + 1 and base_upper_next = base[15:2] + 1. Each is loaded
+   from the next value of what it sums (granted's or the base's), so it equals
+   its sum in every cycle after reset. The ingress compares delta[15:2] with
+   the registered upper bits + 1 instead of decrementing delta[15:2]. It works
+   out each window class both with and without the done handshake, and the
+   handshake selects last, right at the class flops.
+#. Late compare as a tree. ``delta[14:0] < base[14:0]`` is written as a
+   four-level tree of (less, equal) pairs. The operator's ripple form had put
+   five OA332 cells in series behind the word_in delta pins.
+
+Neither change moves a cycle. The new flops hold exactly what the old logic
+formed combinationally from the same flops in the same cycle, and the class
+flops load the same values in the same cycle. No port or stage is added, and the latency stays 7
+cycles.
+Stepping B's bench passes all twelve of its runs unchanged on the grade's copy
+(``make fast-sim``). A lockstep bench (``make fast-lockstep``) drives stepping
+B's RTL and the grade's side by side from the same random stimulus and
+compares every output in every cycle. A copy with one output a cycle late
+must fail it (``make fast-lockstep-selftest``).
+
+The gate_in valid path into the return path's entries and the store, skip and
+lane_ready paths into the select loop were expected to fail at 800 ps. They
+passed in the starting run (+10.1 ps and +59.3 ps at global route), so the RTL
+is unchanged there. The port flops' clock leaves stay where the tree puts
+them. The budgets count from the mean arrival at the port registers, so a leaf
+pulled X ps early gains X ps of hold and loses X ps of setup, and past 30 ps it
+fails the sign-off's port register check. Each change names the report
+line that asked for it, and the run record *Where the time goes at 800 ps*
+gives those lines with the figures before and after (runs 054 to 056).
+
+Spare cells
+-----------
+
+The grade keeps spare cells for later metal-only changes. Clusters stand on a
+regular grid of 21 um pitch over the core and are placed FIXED before global
+placement, so that placement and timing repair see them. Every cluster holds
+the same 12 cells: one SDFHx1 scan flop, one XOR2x1, two NAND2x1, two NOR2x1,
+one AO21x1, one BUFx2, three INVx1 and one TIELOx1.
+
+The tie cell's output holds every spare input of its cluster low, the flop's
+clock, scan enable and data pins included. Every output is left open, and every
+instance and net of a cluster is named ``spare*``. The spare flops sit on no
+scan chain and no clock leaf until a change uses them. The spare cells count in
+the cell total, the utilization and the leakage.
+
+On a 21 um grid no point lies farther than half a square's diagonal, 14.8 um,
+from a grid point, which meets our target that no point of a row lies farther
+than 15 um from a cluster. The grid gives [[SPARE COUNT]] clusters and
+[[SPARE CELLS]] spare cells, about 1% of the placed cells, and the farthest
+point of a row lies [[WORST DISTANCE]] from its nearest cluster. A script
+writes the list of every cluster's cells and positions, and the list is
+committed with the design. How a metal-only change uses the clusters is in
+*Canvasback-MLB integration notes*, section Spare cells.
+
+Outline and floorplan
+---------------------
+
+The grade takes the base's outline, core, macro placement, bands and fences,
+and runs the base's floorplan scripts. Every signal pin is copied from the
+base's pin stage, so the chip floorplan takes either grade in the same place.
+The grade's sign-off holds its ports, pins, pin order and outline to the base
+revision's routed layout. Macros and fences may move where timing asks for
+it, but the starting run at 800 ps failed only in the ingress window classes,
+which the RTL changes fixed, so nothing moved.
+
 Verification
 ============
 
