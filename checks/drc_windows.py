@@ -10,7 +10,6 @@ from pathlib import Path
 import klayout.db as db
 
 WINDOW_UM = 10.0
-MARGIN_UM = 2.0
 MIN_LAYERS = 5
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
@@ -51,21 +50,21 @@ def clip_window(path):
         size = length / count
         spans = [(box.left, box.right) if axis == 0 else (box.bottom, box.top) for box in boxes]
         # A clip holds its window's shapes cut with a small margin, and straps, rows and cells that
-        # cross its edge whole. The window that holds the most layers wins, if more layers lie
-        # within it alone than within the next best alone.
-        fits = []
+        # cross its edge whole. Each window scores the length of every layer's span that lies in it,
+        # so a sliver of a cell beyond the edge counts for little, and the best score must stand
+        # alone and cover at least MIN_LAYERS layers over half the window.
+        scores = []
         for index in range(count):
-            low = start + index * size - MARGIN_UM
-            high = start + (index + 1) * size + MARGIN_UM
-            fits.append({layer for layer, (lo, hi) in enumerate(spans) if lo >= low and hi <= high})
-        ranked = sorted(range(count), key=lambda index: -len(fits[index]))
+            low = start + index * size
+            high = low + size
+            overlaps = [max(0.0, min(hi, high) - max(lo, low)) for lo, hi in spans]
+            scores.append((sum(overlaps), sum(1 for overlap in overlaps if overlap > size / 2)))
+        ranked = sorted(range(count), key=lambda index: -scores[index][0])
         best = ranked[0]
         second = ranked[1] if count > 1 else None
-        own = len(fits[best] - fits[second]) if second is not None else len(fits[best])
-        other = len(fits[second] - fits[best]) if second is not None else 0
-        if len(fits[best]) < MIN_LAYERS or own <= other:
-            raise CountError(f"{path}: no one window along {'xy'[axis]} holds its layers ({len(fits[best])} layers"
-                             f" in the best, {own} of them in no other; {other} only in the next)")
+        if scores[best][1] < MIN_LAYERS or (second is not None and scores[best][0] <= scores[second][0] + 1e-6):
+            raise CountError(f"{path}: no one window along {'xy'[axis]} holds its layers (best {scores[best][0]:.2f} um"
+                             f" over {scores[best][1]} layers, next {scores[second][0] if second is not None else 0:.2f} um)")
         window.append(best)
     return die, columns, rows, tuple(window)
 
