@@ -1303,9 +1303,10 @@ the cell total, the utilization and the leakage.
 
 On a 21 um grid no point lies farther than half a square's diagonal, 14.8 um,
 from a grid point, which meets our target that no point of a row lies farther
-than 15 um from a cluster. The grid gives [[SPARE COUNT]] clusters and
-[[SPARE CELLS]] spare cells, about 1% of the placed cells, and the farthest
-point of a row lies [[WORST DISTANCE]] from its nearest cluster. A script
+than 15 um from a cluster. The grid gives 70 clusters, and two more stand where
+the macros push the grid's clusters aside, so no row point lies farther than
+14.91 um from a cluster (72 clusters, 864 cells, 0.96% of the placed cells,
+make fast-spares-check on the grade's final DEF). A script
 writes the list of every cluster's cells and positions, and the list is
 committed with the design. How a metal-only change uses the clusters is in
 *Canvasback-MLB integration notes*, section Spare cells.
