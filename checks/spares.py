@@ -405,6 +405,9 @@ def check_ties(spares, options):
         if net.name in ties:
             if not net.name.startswith("spare"):
                 foreign.append(f"tie net {net.name} is not named spare*")
+            # A netlist holds nets and instances in one name space.
+            if net.name in spares.design.components:
+                foreign.append(f"tie net {net.name} has the name of an instance")
             others = [f"{owner}/{pin}" for owner, pin in net.pins if owner not in spares.cells]
             if others or net.ports:
                 foreign.append(f"{net.name} also reaches {listed(others + net.ports, 3)}")

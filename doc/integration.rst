@@ -7,7 +7,9 @@ places four copies, one for each evaluation quadrant. Each copy has five lanes
 and 16 SRAM macros inside. The die is 142.668 x 197.91 um with a core of
 138.348 x 193.59 um, 2.16 um in from each edge, fixed at the RTL freeze.
 Two revisions share this outline, pins and grid: the base revision (``mlb``)
-and stepping B (``mlb_b``). Port behaviour is in *Canvasback-MLB ports and
+and stepping B (``mlb_b``). The 1.25 GHz grade (``mlb_fast``) has stepping
+B's function at an 800 ps core period and drops into the same place (see
+1.25 GHz grade below). Port behaviour is in *Canvasback-MLB ports and
 registers*, and the rules behind it are in the specification.
 
 
@@ -430,6 +432,90 @@ clocks and constraints are the same, and only the block's contents differ.
 * Stepping B was made as an ECO on the routed base database, so both
   revisions keep the same clock tree, macros and cell placement apart from
   the ECO's cells.
+
+
+1.25 GHz grade
+==============
+
+The grade ``mlb_fast`` is stepping B's function, synthesized whole with its
+own timing patch, closed at 800 ps at SS for the chip's 1.25 GHz variant. Its
+ports behave as stepping B's in every cycle, so the software and protocol
+notes of stepping B hold unchanged, ID bits [7:0] included.
+
+Drop-in
+-------
+
+The die, core, ports, pin shapes, layers and pin order are the base
+revision's, so the chip floorplan takes either grade in the same place. The
+sign-off's frozen check holds them to the base's routed layout. The supply
+straps and pins on M9 are placed by the same scripts at the same pitch, and
+the 16 macros stand where the base's do. Only the views differ, and the chip
+reads one grade's views at a time (``build/views/mlb_fast``, cell ``mlb``).
+
+Budgets
+-------
+
+.. list-table:: Port budgets of the grade in func mode
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - word_*, seq_*
+     - core_clk, 800 ps
+     - 360 ps
+     - 360 ps
+   * - gate_*
+     - core_clk, 800 ps
+     - 520 ps
+     - 520 ps
+   * - reg_*
+     - reg_clk, 8 ns
+     - 4 ns
+     - 4 ns
+
+The budgets keep the base's share of the cycle (45% and 65%). The chip's
+1.25 GHz variant keeps every block's share, so the gate array's side, flight
+across the die included, must meet its 65% of 800 ps on its own side of the
+pins. The paths between the clocks and from the resets are bounded to one
+core period, 800 ps. Uncertainty, derates, corners, loads and drivers are
+the base's. The constraints are the same files, read with CORE_PERIOD = 800,
+CORE_PORT_BUDGET = 360 and GATE_PORT_BUDGET = 520 (the sign-off's modes and
+``make views-mlb_fast`` set them).
+
+Spare cells
+-----------
+
+The grade holds 72 clusters of spare cells (864 cells) for metal-only
+changes, on a 21 um grid over the core, so that every point of the rows lies
+within 15 um of a cluster. ``doc/mlb_fast_spares.csv`` lists every cluster's
+cells and positions. Each cluster has one SDFHx1 scan flop, one XOR2x1, two
+NAND2x1, two NOR2x1, one AO21x1, one BUFx2, three INVx1 and one TIELOx1. Every
+input is tied low by the cluster's TIELOx1 and every output is open. The
+spare flop is on no scan chain and its clock pin is tied low.
+
+A metal-only change uses them as follows.
+
+* Pick the cluster nearest the logic to change from the list. Cells of one
+  cluster share a tie net, so take each input off ``spare_N_low`` before
+  connecting it.
+* Reconnect inputs and outputs with the router's incremental mode, leaving
+  the base layers untouched, and route the touched nets again. The cells are
+  placed and fixed already, so no placement step runs.
+* A spare flop that is used must get a clock leaf from a nearby core_clk
+  net and join a scan chain (or be listed as unscanned), since it has
+  neither now.
+* The change is checked as the stepping B ECO was: its netlist against the
+  changed RTL, the frozen check against the layout before it, timing and DRC.
+
+Scan
+----
+
+The grade has 16 chains as the base: chains 0 to 14 hold 1,021 or 1,022
+core_clk flops each and chain 15 the 91 flops of the register front end.
+The 72 spare flops are on no chain.
 
 
 Sign-off status

@@ -262,7 +262,7 @@ namespace eval spares {
     variable orients
     variable core_y
     variable row_height
-    set net [odb::dbNet_create $block spare_${index}_tie]
+    set net [odb::dbNet_create $block spare_${index}_low]
     set names [list [$net getName]]
     foreach item $layout {
       lassign $item role master tier offset

@@ -36,6 +36,7 @@ expect ties floating
 expect fixed loose
 expect mix no_xor
 expect clocks clocked
+expect ties named
 expect chains unstitched
 expect pass unstitched --before-stitch
 

@@ -81,7 +81,7 @@ class Case:
 
     def spare_clusters(self):
         for index, (site, row) in enumerate(CLUSTER_SPOTS):
-            tie = f"spare_{index}_tie"
+            tie = f"spare_{index}_low"
             self.nets[tie] = []
             used = [0, 0]
             for role, master, tier in CLUSTER:
@@ -122,7 +122,7 @@ class Case:
 
     def drop_cluster(self, index):
         self.components = [c for c in self.components if not c[0].startswith(f"spare_{index}_")]
-        del self.nets[f"spare_{index}_tie"]
+        del self.nets[f"spare_{index}_low"]
 
     def move_pin(self, owner, pin, net):
         for pins in self.nets.values():
@@ -197,6 +197,10 @@ def main():
     clocked = Case()
     clocked.move_pin("spare_0_flop", "CLK", "clk")
     cases["clocked"] = clocked
+
+    named = Case()
+    named.nets["spare_1_tie"] = named.nets.pop("spare_1_low")
+    cases["named"] = named
 
     for name, case in cases.items():
         (folder / f"{name}.def").write_text(case.text())
