@@ -158,7 +158,7 @@ endef
 
 .PHONY: ir-points
 ir-points: final
-	$(call point_feed_run,mlb,$(SIGNOFF_CONFIG),$(RESULTS_DIR))
+	$(call point_feed_run,$(basename $(notdir $(SIGNOFF_CONFIG))),$(SIGNOFF_CONFIG),$(RESULTS_DIR))
 
 check-selftest: scan-shift-selftest xprop-selftest
 	bash tests/check_targets_selftest.sh
