@@ -76,3 +76,6 @@ fast-signoff-slack: fast-gds
 # LOCKSTEP
 # Both copies are made before the lockstep bench reads them (fast/lockstep.mk).
 fast-lockstep fast-lockstep-selftest: b-src fast-src
+
+# The cell models are shared with the base's checks and made here first.
+fast-scan-shift fast-xprop: $(CELL_MODELS)

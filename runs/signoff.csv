@@ -40,3 +40,24 @@ mlb_b,setup_slack_ns,0.006303
 mlb_b,synth_cells,75390
 mlb_b,timed_endpoints,66230
 mlb_b,wire_length_um,673268
+mlb_fast,bench_bit_events_per_lane_cycle,4
+mlb_fast,bench_cycles,3143
+mlb_fast,bench_first_bit_latency_cycles,7
+mlb_fast,bench_other_lane_bit_events_per_cycle_t0,0
+mlb_fast,bench_other_lane_bit_events_per_cycle_t4,4
+mlb_fast,bench_word_accepts_per_cycle,2
+mlb_fast,bench_workload_window_end_ns,2070.4
+mlb_fast,bench_workload_window_start_ns,1110.8
+mlb_fast,cell_area_um2,13000.8
+mlb_fast,core_area_um2,26782.8
+mlb_fast,die_area_um2,28235.4
+mlb_fast,excepted_endpoints,344
+mlb_fast,exceptions,8
+mlb_fast,hold_slack_ns,0.006657
+mlb_fast,max_delays_ns,0.8
+mlb_fast,period_ns,0.8
+mlb_fast,power_mw,184.136
+mlb_fast,setup_slack_ns,0.023464
+mlb_fast,synth_cells,76252
+mlb_fast,timed_endpoints,66406
+mlb_fast,wire_length_um,689301
