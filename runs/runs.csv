@@ -55,3 +55,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 054,fast-start,6437401 (FAST_PATCH= ),global route at 800 ps,-18.6,-103.4,5.6,3,,17966,88791
 055,fast-rtl-done-last,6437401,global route at 800 ps,-13.4,-58.4,5.0,,,17876,88453
 056,fast-rtl-tree-compare,3493e9b,global route at 800 ps,27.0,0,5.8,2,,17977,88331
+057,fast-gds-spares,ac73d72,final (whole sign-off FAIL: tie net named as its cell),16.0,0,5.8,2,0,18059,89545
+058,fast-gds-spare-names,db4ef3e,final,16.0,0,5.8,2,0,18059,89545
+059,fast-signoff-record,f12bccc,signoff mlb_fast --record (PASS),23.5,0,6.7,,0,18059,89545
