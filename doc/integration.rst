@@ -245,10 +245,13 @@ Hand-off views
 
 ``make views-mlb`` writes the views of the base revision from its routed
 layout in ``build/flow`` into ``build/views/mlb``, and ``make views-mlb_b``
-does the same for stepping B from ``build/b/flow`` into ``build/views/mlb_b``.
-``make views`` writes both. The layout itself is not rebuilt, so ``make gds``
-(or the stepping B target) must have run first, and a revision whose layout
-lacks a file stops with that file's name. No view is committed.
+does the same for stepping B from ``build/b/flow`` into ``build/views/mlb_b``,
+and ``make views-mlb_fast`` for the 1.25 GHz grade from ``build/fast/flow``
+into ``build/views/mlb_fast``, with the grade's period and budgets.
+``make views`` writes all three. The layout itself is not rebuilt, so ``make
+gds`` (or the stepping B or grade target) must have run first, and a
+configuration whose layout lacks a file stops with that file's name. No view
+is committed.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +295,8 @@ lacks a file stops with that file's name. No view is committed.
        the routed block with both corners loaded.
      - ``flow/views_sdc.tcl``, written back by the timer.
 
-Stepping B's files are named ``mlb_b`` in place of ``mlb``. The cell and
+Stepping B's files are named ``mlb_b`` and the grade's ``mlb_fast`` in place
+of ``mlb``. The cell and
 the macro are called ``mlb`` in both revisions, so the chip reads one
 revision's views at a time.
 
@@ -377,6 +381,8 @@ gave these largest differences, in ps.
 1.1 (run 046) gave the same largest differences within 0.01 ps: 0.00 to
 0.01 ps in setup and hold, 0.63, 0.56 and 0.51 ps in the late
 clock-to-output of ``word_out0_valid`` at SS, TT and FF.
+``make views-mlb_fast views-check-mlb_fast`` on the grade's layout of run
+058 passes all 72 arcs, the largest difference 0.63 ps (run 064).
 
 The check leaves out the LEF, the minimum period and pulse width arcs, and
 slews and loads other than the SDC's.

@@ -58,3 +58,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 057,fast-gds-spares,ac73d72,final (whole sign-off FAIL: tie net named as its cell),16.0,0,5.8,2,0,18059,89545
 058,fast-gds-spare-names,db4ef3e,final,16.0,0,5.8,2,0,18059,89545
 059,fast-signoff-record,f12bccc,signoff mlb_fast --record (PASS),23.5,0,6.7,,0,18059,89545
+064,views-mlb_fast,f12bccc,make views-mlb_fast views-check-mlb_fast (72 arcs pass; 0.63 ps),,,,,,,
