@@ -6,7 +6,10 @@ turns each word event from the engines into bit events for the gate array, and
 gathers the bit events that come back into word events for the engines. The
 block is hardened flat in ASAP7 with its core clock at 900 ps at the slow
 corner (SS, 0.63 V, 100 C), with five lanes, 16 SRAM macros and about 88,000
-placed cells.
+placed cells. Three configurations are built and signed off from this
+checkout: the base revision (`mlb`), stepping B (`mlb_b`, a functional ECO on
+the routed base) and the 1.25 GHz grade (`mlb_fast`, stepping B's function
+closed at 800 ps on the same outline and pins).
 
 ![Routed layout of the base revision](doc/images/mlb_routed.png)
 
@@ -24,6 +27,12 @@ write address pins.
 
 ![Stepping B, cells added by the ECO](doc/images/mlb_b_eco.png)
 
+The third picture shows the routed 1.25 GHz grade (run 058, `make
+fast-image`): the base's macro placement and pins, with its own placement,
+tree and routing, and 72 clusters of spare cells.
+
+![Routed layout of the 1.25 GHz grade](doc/images/mlb_fast_routed.png)
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
 review table in `doc/design_review.rst` and the protocol models in
@@ -31,7 +40,17 @@ review table in `doc/design_review.rst` and the protocol models in
 each run that decided something. `tools/README.rst` names the tools that run
 each step.
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 adds the 1.25 GHz grade. Its candidate is commit f12bccc:
+`make signoff SIGNOFF_FLAGS=--release B_SIGNOFF_FLAGS=--release
+FAST_SIGNOFF_FLAGS=--release` on a clean clone of it is run 060, which had
+not ended when this README was written, so release 1.2 is not yet
+declared. In the working build of the same commit the grade ended
+SIGNOFF PASS mlb_fast with 29 checks passed (run 059), and the base and
+stepping B layouts are byte for byte those of release 1.1.
+
+### Release 1.1
 
 Release 1.1 is commit b37f4af. `make signoff SIGNOFF_FLAGS=--release
 B_SIGNOFF_FLAGS=--release` on a clean clone of it (run 050) rebuilt both
@@ -53,6 +72,7 @@ views were taken (`runs/015-release-1.1.rst`). Commits after b37f4af change
 documents, run records and the DRC window count, not the layouts or any
 input of the sign-off.
 
+
 Release 1.0 (commit b616451, run 033) signed off the base revision alone and
 left stepping B open on equiv.
 
@@ -61,32 +81,35 @@ left stepping B open on equiv.
 The RTL is frozen at commit aba6c8a, and stepping B is the patch in `eco/`
 applied to a copy of it. The outline was fixed from the frozen RTL at the
 62% starting utilization: a die of 142.668 x 197.91 um and a core of
-138.348 x 193.59 um (1.40 tall to 1 wide). Both columns come from run 050
-(the clean-clone build and sign-off of commit b37f4af) unless a row says
-otherwise.
+138.348 x 193.59 um (1.40 tall to 1 wide). The base and stepping B columns
+come from run 050 (the clean-clone build and sign-off of release 1.1,
+commit b37f4af), and the grade's from run 059 (its whole sign-off in the
+working build of commit f12bccc), unless a row says otherwise. The grade's
+patch is `fast/rtl.patch`, applied after stepping B's on a copy.
 
-| Target | Requirement | Base revision (`mlb`) | Stepping B (`mlb_b`) |
-|---|---|---|---|
-| Core clock, setup | 900 ps at SS, 5% OCV, 25 ps uncertainty | +5.8 ps | +6.3 ps |
-| Hold | at SS and FF, 8 ps uncertainty | +5.8 ps | +5.8 ps |
-| Port budgets | 405 ps word and sequencer ports, 585 ps gate ports, 4 ns register port | met (sdc, slack) | met (sdc, slack) |
-| Placed cells | about 80,000 | 88,344 (75,758 synthesized) | 88,697 (75,390 synthesized) |
-| ECO cells | at most 400 added or moved | | 353 added, 0 moved, 1 resized in place, 712 nets rerouted |
-| Frozen | clock tree, macros, placement, pins, outline | | unchanged (frozen check) |
-| SRAM macros | 3 x LANES + 1 | 16 at LANES = 5 | 16 |
-| Starting utilization | 62% | 62.0% | as the base |
-| Outline | 1.4 tall to 1 wide | core 138.348 x 193.59 um | as the base |
-| SLVT share | at most 32% of cells | 8.8% | 8.8% |
-| Scan | 16 chains, full scan | 15 x 1,018 core_clk flops, 91 reg_clk flops; shift simulation passes | 1,018 to 1,021 core_clk flops a chain, 91 reg_clk flops; shift simulation passes |
-| Routing | signals M1 to M7, M8 and M9 power | M2 to M7, zero router markers, DRC and LVS pass | M2 to M7, zero router markers, DRC and LVS pass |
-| DRC coverage | | 184 of 300 windows (61.3%) over the default draw and seeds 1 to 4 (runs 049 and 035) | 137 of 300 windows (45.7%) over the default draw and seeds 3 and 4 (runs 045 and 044) |
-| Latency | at most 8 cycles | 7 cycles | 7 cycles |
-| Throughput | 4 bit events a lane a cycle, 2 words a cycle | 4.000 and 2.000 | 4.000 and 2.000 (at T = 8) |
-| Skip rule | other lanes flow while one port is starved | | 4.000 bit events a lane a cycle at T = 4, 0.000 at T = 0 |
-| Static IR drop | at most 3% a rail | 1.06% VDD, 1.26% VSS along the M9 straps; 1.81% and 1.59% fed at points every 21.6 um (run 024) | 1.06% and 1.26% along the straps; 1.81% and 1.58% fed at points (run 047) |
-| Power | | 165 mW on the sustained workload, 131 mW of it in the macros | 164 mW, 131 mW in the macros |
-| Coverage and mutants | 90% of lines and branches | 99.6% and 98.4%; mutants 100% and 95% at the release bars | 99.8% and 98.7%; mutants 100% and 95% at the release bars |
-| Equivalence | netlists equal to the RTL | equiv and rtl pass; `make equiv` proves both netlists | equiv and rtl pass; `make b-equiv` proves the synthesis against the RTL and the ECO netlist against the synthesis |
+| Target | Requirement | Base revision (`mlb`) | Stepping B (`mlb_b`) | 1.25 GHz grade (`mlb_fast`) |
+|---|---|---|---|---|
+| Core clock, setup | 900 ps at SS, 5% OCV, 25 ps uncertainty | +5.8 ps | +6.3 ps | +23.5 ps at 800 ps (360 ps and 520 ps budgets) |
+| Hold | at SS and FF, 8 ps uncertainty | +5.8 ps | +5.8 ps | +6.7 ps |
+| Port budgets | 405 ps word and sequencer ports, 585 ps gate ports, 4 ns register port | met (sdc, slack) | met (sdc, slack) | met at 360, 520 ps and 4 ns (sdc, slack) |
+| Placed cells | about 80,000 | 88,344 (75,758 synthesized) | 88,697 (75,390 synthesized) | 89,545 with 864 spare (76,252 synthesized) |
+| ECO cells | at most 400 added or moved | | 353 added, 0 moved, 1 resized in place, 712 nets rerouted |  |
+| Frozen | clock tree, macros, placement, pins, outline | | unchanged (frozen check) | ports, pins, pin order and outline as the base (frozen check) |
+| SRAM macros | 3 x LANES + 1 | 16 at LANES = 5 | 16 | 16, placed as the base's |
+| Starting utilization | 62% | 62.0% | as the base | as the base (same outline) |
+| Outline | 1.4 tall to 1 wide | core 138.348 x 193.59 um | as the base | as the base |
+| SLVT share | at most 32% of cells | 8.8% | 8.8% | 12.8% |
+| Scan | 16 chains, full scan | 15 x 1,018 core_clk flops, 91 reg_clk flops; shift simulation passes | 1,018 to 1,021 core_clk flops a chain, 91 reg_clk flops; shift simulation passes | 1,021 or 1,022 core_clk flops a chain, 91 reg_clk flops, 72 spare flops on no chain; shift simulation passes |
+| Routing | signals M1 to M7, M8 and M9 power | M2 to M7, zero router markers, DRC and LVS pass | M2 to M7, zero router markers, DRC and LVS pass | M2 to M7, zero router markers, DRC and LVS pass |
+| DRC coverage | | 184 of 300 windows (61.3%) over the default draw and seeds 1 to 4 (runs 049 and 035) | 275 of 300 windows (91.7%) over seeds 1 to 27 (run 062) | 60 of 300 windows (20.0%), the default draw of run 059 |
+| Latency | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Throughput | 4 bit events a lane a cycle, 2 words a cycle | 4.000 and 2.000 | 4.000 and 2.000 (at T = 8) | 4.000 and 2.000 |
+| Skip rule | other lanes flow while one port is starved | | 4.000 bit events a lane a cycle at T = 4, 0.000 at T = 0 | as stepping B: 4.000 at T = 4, 0.000 at T = 0 |
+| Static IR drop | at most 3% a rail | 1.06% VDD, 1.26% VSS along the M9 straps; 1.81% and 1.59% fed at points every 21.6 um (run 024) | 1.06% and 1.26% along the straps; 1.81% and 1.58% fed at points (run 047) | 1.58% worst rail along the straps; 2.03% VDD and 1.78% VSS fed at points (at 800 ps) |
+| Power | | 165 mW on the sustained workload, 131 mW of it in the macros | 164 mW, 131 mW in the macros | 184 mW, 147 mW in the macros (at 800 ps) |
+| Coverage and mutants | 90% of lines and branches | 99.6% and 98.4%; mutants 100% and 95% at the release bars | 99.8% and 98.7%; mutants 100% and 95% at the release bars | 99.8% and 98.7%; mutants 29 of 30 (93.3% by the bench alone) and 20 of 20 |
+| Spare cells | about 1% of cells, every row point within 15 um (grade) | | | 72 clusters, 864 cells (0.96%), every row point within 14.91 um |
+| Equivalence | netlists equal to the RTL | equiv and rtl pass; `make equiv` proves both netlists | equiv and rtl pass; `make b-equiv` proves the synthesis against the RTL and the ECO netlist against the synthesis | equiv and rtl pass; `make fast-equiv` proves both netlists; the lockstep bench matches stepping B's RTL at every port |
 
 Every figure that touches the SRAMs (their timing, power and so the drop)
 rests on their typical-only views and is an estimate. Compare points of the
@@ -125,6 +148,15 @@ Closed:
 - Stepping B's ECO within the frozen layout (353 cells added, none moved) and
   its equivalence with the resynthesized netlist, by the sign-off's equiv
   check and by `make b-equiv` in two steps.
+- The 1.25 GHz grade (`mlb_fast`): its starting figure at 800 ps by
+  endpoint class (`runs/016-fast-where-the-time-goes.rst`), its RTL patch
+  (the done handshake selects last at the window class flops, the window
+  terms in flops, a tree compare), the lockstep bench against stepping B's
+  RTL with its self-test, the same constraints with the period and budgets
+  set for each configuration, its flow on the base's outline, macros and
+  pins (`make fast-gds`), 72 spare clusters with their list
+  (`doc/mlb_fast_spares.csv`) and check, and its whole sign-off (run 059,
+  `runs/017-fast-layout-and-signoff.rst`).
 - Hand-off views of both revisions (`make views`, `make views-check`): GDS,
   LEF abstract, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC by
   mode. The view check passes on both (the base on the layout of commit
@@ -133,10 +165,18 @@ Closed:
 Open:
 - DRC sees a share of each die. The sign-off's deck checks 60 of the
   die's 300 windows in a run, and `make drc-windows-NAME` counts the
-  distinct windows that a revision's runs saw together: 184 of the base's
-  over five draws and 137 of stepping B's over three, all clean. The other
-  windows were never run through the deck; the router's own check covers
-  the whole die with zero markers.
+  distinct windows that a configuration's runs saw together. No layout has
+  had all 300 windows through the deck: the base 184 of 300 over five draws (release 1.1's runs 049 and 035), stepping B 275 over seeds 1 to 27 (run 062), and the grade 60 over its default draw (run 059). Every run was clean.
+  The windows left over lie mostly under SRAM macros, which the draws
+  reach rarely; the router's own check covers the whole die with zero
+  markers.
+- The grade's spare cells are not listed under the sign-off's structure
+  allowances: the structure check finds nothing on them (inputs tied, outputs
+  open), and an allowance whose names match nothing fails it.
+- Mutant 16 of the grade's draw (lane 3's shadow macro read clock
+  inverted, base logic) survives the locked bench; the mutant check passes
+  at its bar. The lockstep bench leaves out scan, reset pulses under three
+  cycles and grants offered while a done is pending.
 - The base bench's expected read data for a map address with bits [1:0] not
   zero is wrong (design review row 45). No base run reads such an address,
   so it fails nothing; the stepping B bench has the fix.
@@ -169,19 +209,28 @@ reset simulation (`make xprop`), the self-tests of the project's own checks
 patched copy (`make b-signoff-quick`), the ECO stage on the routed base
 (`make b-gds`), the same target, scan shift and four-state checks on its
 layout (`make b-routed-checks b-scan-shift b-xprop`) and its equivalence
-(`make b-equiv`). A miss that `signoff/pending` lists would be reported as
-such and not fail the run; the list is empty. From a clean clone with an
-empty HOME it passed all 15 steps on commit b37f4af in 22 minutes, beside the
-release run (run 051), on commit 13fae46 in 14 minutes alone (run 052) and
-on commit 775675d in 13 minutes (run 053). The commit after 775675d adds only
-this run to the table and the README.
+(`make b-equiv`). For the 1.25 GHz grade it runs the bench and mutants on
+its copy (`make fast-signoff-quick`), the lockstep bench against stepping
+B's RTL and its self-test (`make fast-lockstep fast-lockstep-selftest`), its
+layout through routing (`make fast-final`) and the target, spare, scan
+shift, four-state and equivalence checks on it (`make fast-routed-checks
+fast-spares-check fast-scan-shift fast-xprop fast-equiv`). A miss that
+`signoff/pending` lists would be reported as
+such and not fail the run; the list is empty. From a clean clone with an empty HOME it passed all 15 steps of release
+1.1's list on commit 775675d in 13 minutes (run 053). The list now has 24
+steps with the grade's; run 061 is the clean-clone run of commit f12bccc.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make gds`, `make image`, `make sim` and
-`make sim-four-state` (every testbench run, two-state or four-state), `make model`,
-`make b-sim` (the stepping B bench), `make views` and `make views-check`,
-`make ir-points` and `make b-ir-points` (drop fed at points),
-`make drc-seed-NAME-SEED` and `make drc-windows-NAME` (DRC with another
-window draw, and the windows seen), and `make signoff`, which rebuilds both revisions to GDS, the ECO included, runs the
-project's own checks on each and then the whole sign-off of each (about 70
-minutes and 36 GB, outside CI).
+`make global-route`, `make route`, `make final`, `make gds`, `make image`,
+`make sim` and `make sim-four-state` (every testbench run, two-state or
+four-state), `make model`, `make b-sim` (the stepping B bench), `make
+fast-sim` (stepping B's bench on the grade's copy), `make fast-STAGE` for
+the grade's stages and checks, `make endpoint-classes` (every setup endpoint
+on the global routes by class), `make fast-image`, `make views` and `make
+views-check` (all three configurations), `make ir-points`, `make
+b-ir-points` and `make fast-ir-points` (drop fed at points), `make
+drc-seed-NAME-SEED`, `make drc-seeds-NAME DRC_SEEDS=...` and `make
+drc-windows-NAME` (DRC with other window draws, and the windows seen), and
+`make signoff`, which rebuilds all three configurations to GDS, the ECO
+included, runs the project's own checks on each and then the whole
+sign-off of each (outside CI).
