@@ -47,8 +47,10 @@ Release 1.2 adds the 1.25 GHz grade. Its candidate is commit f12bccc:
 FAST_SIGNOFF_FLAGS=--release` on a clean clone of it is run 060, which had
 not ended when this README was written, so release 1.2 is not yet
 declared. In the working build of the same commit the grade ended
-SIGNOFF PASS mlb_fast with 29 checks passed (run 059), and the base and
-stepping B layouts are byte for byte those of release 1.1.
+SIGNOFF PASS mlb_fast with 29 checks passed (run 059). The base's final DEF
+and netlist built with the constraints' new settings were byte for byte
+those built just before the change, so the base and stepping B inputs of
+release 1.1 stand apart from the settings.
 
 ### Release 1.1
 
