@@ -527,6 +527,13 @@ The 72 spare flops are on no chain.
 Sign-off status
 ===============
 
+The 1.25 GHz grade is signed off in the working build of commit f12bccc
+(run 059, SIGNOFF PASS mlb_fast, 29 checks): +23.5 ps of setup at SS at
+800 ps, +6.7 ps of hold at FF, 184 mW on the workload, and a drop of 1.58%
+along the straps and 2.03% (VDD) and 1.78% (VSS) fed at points, at the 800 ps
+workload's power with 3.4 mW a macro. These rest on the macros' typical-only
+views and are estimates. Its release run from a clean clone is run 060.
+
 Release 1.1 is commit b37f4af, rebuilt and signed off from a clean clone in
 run 050. Both revisions are signed off there at the release bars (SIGNOFF
 PASS). The base revision has +5.8 ps of setup at SS and +5.8 ps of hold, on

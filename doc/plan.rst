@@ -30,7 +30,7 @@ Names
    * - Top module
      - ``mlb``
    * - Sign-off configurations
-     - ``mlb`` (base revision), ``mlb_b`` (stepping B)
+     - ``mlb`` (base revision), ``mlb_b`` (stepping B), ``mlb_fast`` (1.25 GHz grade)
    * - Modes
      - ``func``, ``shift``
    * - Clocks
