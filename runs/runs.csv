@@ -61,3 +61,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 064,views-mlb_fast,f12bccc,make views-mlb_fast views-check-mlb_fast (72 arcs pass; 0.63 ps),,,,,,,
 062,drc-seeds-mlb_b,f12bccc,make drc-seeds-mlb_b (seeds 1 to 27; 275 of 300 windows; all clean),,,,,0,,
 063,drc-seeds-mlb_fast,f12bccc,make drc-seed-mlb_fast-1 (with run 059: 105 of 300 windows; clean),,,,,0,,
+061,ci-clean-clone-7,f12bccc,.ci/run (24 passed),,,,,,,

@@ -219,8 +219,10 @@ shift, four-state and equivalence checks on it (`make fast-routed-checks
 fast-spares-check fast-scan-shift fast-xprop fast-equiv`). A miss that
 `signoff/pending` lists would be reported as
 such and not fail the run; the list is empty. From a clean clone with an empty HOME it passed all 15 steps of release
-1.1's list on commit 775675d in 13 minutes (run 053). The list now has 24
-steps with the grade's; run 061 is the clean-clone run of commit f12bccc.
+1.1's list on commit 775675d in 13 minutes (run 053). With the grade's steps the
+list has 24, and from a clean clone of commit f12bccc with an empty HOME
+it passed all 24 in 25 minutes, beside the release run (run 061). Commits
+after f12bccc change documents, run records and the tool layer's README.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global-route`, `make route`, `make final`, `make gds`, `make image`,
