@@ -79,3 +79,11 @@ fast-lockstep fast-lockstep-selftest: b-src fast-src
 
 # The cell models are shared with the base's checks and made here first.
 fast-scan-shift fast-xprop: $(CELL_MODELS)
+
+# The same seeds with the forbidden inputs whose outcome the interface
+# defines, such as a word stamped at or before the granted delta after
+# seq_sent, which the done handshake's class selection must meet alike.
+.PHONY: fast-lockstep-breaks
+fast-lockstep-breaks: b-src fast-src
+	$(MAKE) --no-print-directory fast-lockstep LOCKSTEP_PLUSARGS=+protocol_breaks=50 \
+	  LOCKSTEP_DIR=$(FAST_DIR)/lockstep_breaks

@@ -213,7 +213,8 @@ patched copy (`make b-signoff-quick`), the ECO stage on the routed base
 layout (`make b-routed-checks b-scan-shift b-xprop`) and its equivalence
 (`make b-equiv`). For the 1.25 GHz grade it runs the bench and mutants on
 its copy (`make fast-signoff-quick`), the lockstep bench against stepping
-B's RTL and its self-test (`make fast-lockstep fast-lockstep-selftest`), its
+B's RTL, its self-test and its run with protocol breaks (`make fast-lockstep
+fast-lockstep-selftest fast-lockstep-breaks`), its
 layout through routing (`make fast-final`) and the target, spare, scan
 shift, four-state and equivalence checks on it (`make fast-routed-checks
 fast-spares-check fast-scan-shift fast-xprop fast-equiv`). A miss that
@@ -221,8 +222,11 @@ fast-spares-check fast-scan-shift fast-xprop fast-equiv`). A miss that
 such and not fail the run; the list is empty. From a clean clone with an empty HOME it passed all 15 steps of release
 1.1's list on commit 775675d in 13 minutes (run 053). With the grade's steps the
 list has 24, and from a clean clone of commit f12bccc with an empty HOME
-it passed all 24 in 25 minutes, beside the release run (run 061). Commits
-after f12bccc change documents, run records and the tool layer's README.
+it passed all 24 in 25 minutes, beside the release run (run 061). A 25th
+step came after it, `make fast-lockstep-breaks` (the lockstep seeds with the
+forbidden inputs whose outcome the interface defines), which passes alone.
+Other commits after f12bccc change documents, run records and the tool
+layer's README.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global-route`, `make route`, `make final`, `make gds`, `make image`,
