@@ -532,7 +532,9 @@ The 1.25 GHz grade is signed off in the working build of commit f12bccc
 800 ps, +6.7 ps of hold at FF, 184 mW on the workload, and a drop of 1.58%
 along the straps and 2.03% (VDD) and 1.78% (VSS) fed at points, at the 800 ps
 workload's power with 3.4 mW a macro. These rest on the macros' typical-only
-views and are estimates. Its release run from a clean clone is run 060.
+views and are estimates. Release 1.2 (commit f12bccc, run 060) signs off all
+three configurations at the release bars from a clean clone, with the same
+figures.
 
 Release 1.1 is commit b37f4af, rebuilt and signed off from a clean clone in
 run 050. Both revisions are signed off there at the release bars (SIGNOFF

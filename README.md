@@ -42,15 +42,23 @@ each step.
 
 ## Release 1.2
 
-Release 1.2 adds the 1.25 GHz grade. Its candidate is commit f12bccc:
-`make signoff SIGNOFF_FLAGS=--release B_SIGNOFF_FLAGS=--release
-FAST_SIGNOFF_FLAGS=--release` on a clean clone of it is run 060, which had
-not ended when this README was written, so release 1.2 is not yet
-declared. In the working build of the same commit the grade ended
-SIGNOFF PASS mlb_fast with 29 checks passed (run 059). The base's final DEF
-and netlist built with the constraints' new settings were byte for byte
-those built just before the change, so the base and stepping B inputs of
-release 1.1 stand apart from the settings.
+Release 1.2 adds the 1.25 GHz grade. Its commit is f12bccc. On a clean
+clone of it, `make signoff SIGNOFF_FLAGS=--release B_SIGNOFF_FLAGS=--release
+FAST_SIGNOFF_FLAGS=--release` (run 060) rebuilt all three configurations
+to GDS, passed the project's own checks on each and ended:
+
+```
+SIGNOFF PASS mlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS mlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS mlb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+All three are signed off at the release bars. To end within the session,
+the grade's release sign-off was started by hand in the same clone beside
+stepping B's (`signoff run signoff/mlb_fast.toml --release`), and the make
+run was stopped after stepping B's, before its own run of the grade. The final DEFs and netlists of all three equal the working build's
+byte for byte, and the base and stepping B figures equal release 1.1's
+(`runs/018-release-1.2.rst`).
 
 ### Release 1.1
 
@@ -86,12 +94,13 @@ applied to a copy of it. The outline was fixed from the frozen RTL at the
 138.348 x 193.59 um (1.40 tall to 1 wide). The base and stepping B columns
 come from run 050 (the clean-clone build and sign-off of release 1.1,
 commit b37f4af), and the grade's from run 059 (its whole sign-off in the
-working build of commit f12bccc), unless a row says otherwise. The grade's
+working build of commit f12bccc, equal in every figure to its release run
+060), unless a row says otherwise. The grade's
 patch is `fast/rtl.patch`, applied after stepping B's on a copy.
 
 | Target | Requirement | Base revision (`mlb`) | Stepping B (`mlb_b`) | 1.25 GHz grade (`mlb_fast`) |
 |---|---|---|---|---|
-| Core clock, setup | 900 ps at SS, 5% OCV, 25 ps uncertainty | +5.8 ps | +6.3 ps | +23.5 ps at 800 ps (360 ps and 520 ps budgets) |
+| Core clock, setup | 900 ps at SS (800 ps for the grade), 5% OCV, 25 ps uncertainty | +5.8 ps | +6.3 ps | +23.5 ps at 800 ps (360 ps and 520 ps budgets) |
 | Hold | at SS and FF, 8 ps uncertainty | +5.8 ps | +5.8 ps | +6.7 ps |
 | Port budgets | 405 ps word and sequencer ports, 585 ps gate ports, 4 ns register port | met (sdc, slack) | met (sdc, slack) | met at 360, 520 ps and 4 ns (sdc, slack) |
 | Placed cells | about 80,000 | 88,344 (75,758 synthesized) | 88,697 (75,390 synthesized) | 89,545 with 864 spare (76,252 synthesized) |
@@ -103,7 +112,7 @@ patch is `fast/rtl.patch`, applied after stepping B's on a copy.
 | SLVT share | at most 32% of cells | 8.8% | 8.8% | 12.8% |
 | Scan | 16 chains, full scan | 15 x 1,018 core_clk flops, 91 reg_clk flops; shift simulation passes | 1,018 to 1,021 core_clk flops a chain, 91 reg_clk flops; shift simulation passes | 1,021 or 1,022 core_clk flops a chain, 91 reg_clk flops, 72 spare flops on no chain; shift simulation passes |
 | Routing | signals M1 to M7, M8 and M9 power | M2 to M7, zero router markers, DRC and LVS pass | M2 to M7, zero router markers, DRC and LVS pass | M2 to M7, zero router markers, DRC and LVS pass |
-| DRC coverage | | 184 of 300 windows (61.3%) over the default draw and seeds 1 to 4 (runs 049 and 035) | 275 of 300 windows (91.7%) over seeds 1 to 27 (run 062) | 105 of 300 windows (35.0%) over the default draw of run 059 and seed 1 (run 063) |
+| DRC coverage | | 184 of 300 windows (61.3%) over the default draw and seeds 1 to 4 (runs 049 and 035) | 275 of 300 windows (91.7%) over seeds 1 to 27 (run 062) | 185 of 300 windows (61.7%) over the default draw of run 059 and seeds 1 to 4 (run 063) |
 | Latency | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Throughput | 4 bit events a lane a cycle, 2 words a cycle | 4.000 and 2.000 | 4.000 and 2.000 (at T = 8) | 4.000 and 2.000 |
 | Skip rule | other lanes flow while one port is starved | | 4.000 bit events a lane a cycle at T = 4, 0.000 at T = 0 | as stepping B: 4.000 at T = 4, 0.000 at T = 0 |
@@ -168,7 +177,7 @@ Open:
 - DRC sees a share of each die. The sign-off's deck checks 60 of the
   die's 300 windows in a run, and `make drc-windows-NAME` counts the
   distinct windows that a configuration's runs saw together. No layout has
-  had all 300 windows through the deck: the base 184 of 300 over five draws (release 1.1's runs 049 and 035), stepping B 275 over seeds 1 to 27 (run 062), and the grade 105 over its default draw (run 059) and seed 1 (run 063). Every run was clean.
+  had all 300 windows through the deck: the base 184 of 300 over five draws (release 1.1's runs 049 and 035), stepping B 275 over seeds 1 to 27 (run 062), and the grade 185 over its default draw (run 059) and seeds 1 to 4 (run 063). Every run was clean.
   The windows left over lie mostly under SRAM macros, which the draws
   reach rarely; the router's own check covers the whole die with zero
   markers.
