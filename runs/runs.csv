@@ -60,6 +60,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 059,fast-signoff-record,f12bccc,signoff mlb_fast --record (PASS),23.5,0,6.7,,0,18059,89545
 064,views-mlb_fast,f12bccc,make views-mlb_fast views-check-mlb_fast (72 arcs pass; 0.63 ps),,,,,,,
 062,drc-seeds-mlb_b,f12bccc,make drc-seeds-mlb_b (seeds 1 to 27; 275 of 300 windows; all clean),,,,,0,,
-063,drc-seeds-mlb_fast,f12bccc,make drc-seeds-mlb_fast (seeds 1 to 4; with run 059: 185 of 300 windows; all clean),,,,,0,,
+063,drc-seeds-mlb_fast,f12bccc,make drc-seeds-mlb_fast (seeds 1 to 6; with run 059: 210 of 300 windows; all clean),,,,,0,,
 061,ci-clean-clone-7,f12bccc,.ci/run (24 passed),,,,,,,
 060,release-1.2-clean-clone,f12bccc,make signoff (mlb --release; mlb_b --release; mlb_fast --release by hand beside mlb_b),5.8,0,5.8,0,0,,88344

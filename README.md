@@ -112,7 +112,7 @@ patch is `fast/rtl.patch`, applied after stepping B's on a copy.
 | SLVT share | at most 32% of cells | 8.8% | 8.8% | 12.8% |
 | Scan | 16 chains, full scan | 15 x 1,018 core_clk flops, 91 reg_clk flops; shift simulation passes | 1,018 to 1,021 core_clk flops a chain, 91 reg_clk flops; shift simulation passes | 1,021 or 1,022 core_clk flops a chain, 91 reg_clk flops, 72 spare flops on no chain; shift simulation passes |
 | Routing | signals M1 to M7, M8 and M9 power | M2 to M7, zero router markers, DRC and LVS pass | M2 to M7, zero router markers, DRC and LVS pass | M2 to M7, zero router markers, DRC and LVS pass |
-| DRC coverage | | 184 of 300 windows (61.3%) over the default draw and seeds 1 to 4 (runs 049 and 035) | 275 of 300 windows (91.7%) over seeds 1 to 27 (run 062) | 185 of 300 windows (61.7%) over the default draw of run 059 and seeds 1 to 4 (run 063) |
+| DRC coverage | | 184 of 300 windows (61.3%) over the default draw and seeds 1 to 4 (runs 049 and 035) | 275 of 300 windows (91.7%) over seeds 1 to 27 (run 062) | 210 of 300 windows (70.0%) over the default draw of run 059 and seeds 1 to 6 (run 063) |
 | Latency | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Throughput | 4 bit events a lane a cycle, 2 words a cycle | 4.000 and 2.000 | 4.000 and 2.000 (at T = 8) | 4.000 and 2.000 |
 | Skip rule | other lanes flow while one port is starved | | 4.000 bit events a lane a cycle at T = 4, 0.000 at T = 0 | as stepping B: 4.000 at T = 4, 0.000 at T = 0 |
@@ -177,7 +177,7 @@ Open:
 - DRC sees a share of each die. The sign-off's deck checks 60 of the
   die's 300 windows in a run, and `make drc-windows-NAME` counts the
   distinct windows that a configuration's runs saw together. No layout has
-  had all 300 windows through the deck: the base 184 of 300 over five draws (release 1.1's runs 049 and 035), stepping B 275 over seeds 1 to 27 (run 062), and the grade 185 over its default draw (run 059) and seeds 1 to 4 (run 063). Every run was clean.
+  had all 300 windows through the deck: the base 184 of 300 over five draws (release 1.1's runs 049 and 035), stepping B 275 over seeds 1 to 27 (run 062), and the grade 210 over its default draw (run 059) and seeds 1 to 6 (run 063). Every run was clean.
   The windows left over lie mostly under SRAM macros, which the draws
   reach rarely; the router's own check covers the whole die with zero
   markers.
