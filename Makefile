@@ -166,6 +166,7 @@ check-selftest: scan-shift-selftest xprop-selftest
 	bash tests/check_spares_selftest.sh
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_drc_windows_selftest.sh
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_mask_diff_selftest.sh
+	bash tests/check_peak_memory_selftest.sh
 
 # DRC COVERAGE
 # The sign-off's deck sees a share of the die's windows in each run, and
@@ -217,37 +218,53 @@ equiv-synth: $(RESULTS_DIR)/1_synth.v
 	$(EQUIV_SYNTH_RUN)
 
 # WHOLE SIGN-OFF
-# Rebuilds all three configurations to GDS (the base, stepping B's ECO on
-# the routed base, the 1.25 GHz grade), runs the project's own checks on
-# each, then the sign-off command on every check of each, one after the
-# other. SIGNOFF_FLAGS, B_SIGNOFF_FLAGS and FAST_SIGNOFF_FLAGS pass
-# --release or --record to each run.
+# Rebuilds all four configurations to GDS (the base, stepping B's ECO on
+# the routed base, the 1.25 GHz grade, its metal revision), runs the
+# project's own checks on each, then the sign-off command on every check of
+# each. SIGNOFF_FLAGS, B_SIGNOFF_FLAGS, FAST_SIGNOFF_FLAGS and
+# M1_SIGNOFF_FLAGS pass --release or --record to each run.
 SIGNOFF_FLAGS :=
 B_SIGNOFF_FLAGS :=
 FAST_SIGNOFF_FLAGS :=
-.PHONY: signoff model
+M1_SIGNOFF_FLAGS :=
+.PHONY: signoff signoff-memory model
 # The layouts and own checks come first, one after the other. The whole
-# sign-offs then run two at a time, the two longest first, on a few cores
-# each: two at the default core count held over 47 GB and were killed by
-# memory in release 1.3's run, and two at 3 and 4 cores fitted.
+# sign-offs then run SIGNOFF_AT_ONCE at a time, the two longest first, on
+# SIGNOFF_CORES cores each. checks/peak_memory.py measures each sign-off's
+# peak memory (summed over its processes) and the machine's lowest free
+# memory, and the run fails when the machine's free memory fell below
+# MEMORY_FLOOR_GB. The integration notes give the measured figures behind
+# the setting. -k lets every configuration reach its verdict when another
+# fails.
 SIGNOFF_ORDER := mlb_fast mlb_fast_m1 mlb mlb_b
+SIGNOFF_AT_ONCE := 2
 SIGNOFF_CORES := 3
+MEMORY_FLOOR_GB := 8
+MEMORY_DIR := build/signoff/memory
+SIGNOFF_MEASURED = python3 checks/peak_memory.py --out $(MEMORY_DIR)/$(1).json --
 
 signoff: gds routed-checks targets scan-shift xprop equiv \
          b-gds b-routed-checks b-scan-shift b-xprop b-equiv \
          fast-gds fast-routed-checks fast-spares-check fast-scan-shift fast-xprop fast-equiv fast-lockstep \
          m1-gds m1-routed-checks m1-spares-check m1-scan-shift m1-xprop m1-equiv m1-lockstep
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-run-,$(SIGNOFF_ORDER))
+	rm -f $(foreach c,$(SIGNOFF_ORDER),$(MEMORY_DIR)/$(c).json)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_AT_ONCE) $(addprefix signoff-run-,$(SIGNOFF_ORDER)); \
+	  status=$$?; $(MAKE) --no-print-directory signoff-memory || status=1; exit $$status
+
+# The memory figures of the last whole sign-offs, against the floor.
+signoff-memory:
+	python3 checks/peak_memory.py --summary $(foreach c,$(SIGNOFF_ORDER),$(MEMORY_DIR)/$(c).json) \
+	  --floor-gb $(MEMORY_FLOOR_GB)
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_ORDER))
 signoff-run-mlb:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	$(call SIGNOFF_MEASURED,mlb) $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-run-mlb_b:
-	$(SIGNOFF) run $(B_SIGNOFF_CONFIG) $(B_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	$(call SIGNOFF_MEASURED,mlb_b) $(SIGNOFF) run $(B_SIGNOFF_CONFIG) $(B_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-run-mlb_fast:
-	$(SIGNOFF) run $(FAST_CONFIG) $(FAST_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	$(call SIGNOFF_MEASURED,mlb_fast) $(SIGNOFF) run $(FAST_CONFIG) $(FAST_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-run-mlb_fast_m1:
-	$(SIGNOFF) run $(M1_CONFIG) $(M1_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	$(call SIGNOFF_MEASURED,mlb_fast_m1) $(SIGNOFF) run $(M1_CONFIG) $(M1_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 # PROTOCOL MODELS
 # Outside CI: both Murphi models and their broken variants, about four minutes.
