@@ -20,8 +20,8 @@ bars:
    SIGNOFF PASS mlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-To end within the session, the grade's release sign-off was started by
-hand in the same clone, ``signoff run signoff/mlb_fast.toml --release --out
+The grade's release sign-off was started by hand in the same clone,
+``signoff run signoff/mlb_fast.toml --release --out
 build/signoff/mlb_fast_release``, beside stepping B's, and the make run was
 stopped once stepping B's had ended, before it began its own run of the
 grade. The command and the clone are the same, so only the order differs.

@@ -41,7 +41,7 @@ catches mutant 16. The metal revision's one failure is a figure that the
 working build's ``--record`` runs had left out. It was recorded after the run
 (``signoff run signoff/mlb_fast_m1.toml --only routing --record``), and its
 release sign-off has to run again on a commit that holds it. Stepping B's
-release sign-off did not finish in the session. Its layout equals release
+release sign-off was stopped before it finished. Its layout equals release
 1.2's, and its bench and mutants pass on the new bench in CI (run 074).
 
 ``make signoff`` now gives each sign-off 3 cores. That setting was not tried

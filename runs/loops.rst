@@ -284,7 +284,7 @@ and its output is unchanged. The commands, on cores 8 to 10:
 
 The routed figures come from the flow's own extraction (the platform's RCX
 rules), not from the sign-off command, which extracts the layout afresh. The
-session gives the same block figures as the final stage's report (setup +9.6
+report run gives the same block figures as the final stage's report (setup +9.6
 ps at SS, hold +5.9 ps at FF). On the layout before the supply mesh stage,
 the whole sign-off of run 017 gave +6.8 ps and +5.7 ps from its own
 extraction, against +10.8 ps and +5.9 ps from the flow's. The mesh moved the
