@@ -340,7 +340,8 @@ def main():
     missing = [key for key in biased_states(random.Random(0), ports) if key not in names]
     if missing:
         sys.exit(f'eco_m1_nets: registers not in the netlist: {missing[:5]}')
-    for key in names:
+    # sorted, since a set's order changes with the interpreter's hash seed
+    for key in sorted(names):
         states.setdefault(key, rng.getrandbits(VECTORS))
     if ('regs.core.access_write', ()) not in names or ('core_reset_sync.q', ()) not in names:
         sys.exit('eco_m1_nets: regs.core.access_write or core_reset_sync.q is not in the netlist')
