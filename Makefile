@@ -167,6 +167,7 @@ check-selftest: scan-shift-selftest xprop-selftest
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_drc_windows_selftest.sh
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_mask_diff_selftest.sh
 	bash tests/check_peak_memory_selftest.sh
+	bash tests/check_rerouted_nets_selftest.sh
 
 # DRC COVERAGE
 # The sign-off's deck sees a share of the die's windows in each run, and

@@ -170,6 +170,14 @@ m1-signoff-quick: m1-src
 m1-signoff-slack: $(M1_RESULTS)/6_final.gds
 	$(SIGNOFF) run $(M1_CONFIG) --only frozen,slack,electrical --out build/signoff/mlb_fast_m1_slack
 
+# REROUTED NETS
+# Nets whose wiring differs from the grade's, split into those that the ECO
+# stage routed again (eco_nets.txt) and those that the router moved.
+.PHONY: m1-rerouted
+m1-rerouted: $(M1_RESULTS)/6_final.def
+	python3 checks/rerouted_nets.py --before $(M1_START)/6_final.def --after $(M1_RESULTS)/6_final.def \
+	  --listed $(M1_RESULTS)/eco_nets.txt | tee $(M1_RESULTS)/reports/rerouted_nets.txt
+
 # MASKS
 # Shapes that differ from the grade's GDS, layer by layer, with M8, M9 and
 # the cuts between them held unchanged. The windows that hold a change are

@@ -158,5 +158,47 @@ Checks
 - ``make m1-lockstep m1-lockstep-selftest``: 4 seeds of 100,000 cycles pass,
   and the four late copies fail.
 
+Term search and the hash seed
+-----------------------------
+
+A rebuild of the working build's ECO in run 076 found 53 core_reset nets
+instead of 52 (``_059057_`` beside the others) and routed 127 nets again,
+while the clean clone of the same commit gave the 52 and 126 above. The
+search drew the random states of the registers outside the terms in the
+order of a Python set, which follows the interpreter's hash seed, so a net
+that matches core_reset on most states could pass on one draw and fail on
+another. The draw now runs in sorted order (commit 249e7fe). Run 076 ran the
+old script under hash seeds 1, 2 and 3 and the sorted one under seeds 1 and
+2 on the grade's final netlist: the old one gave three different term files,
+and the sorted one gave the clean clone's file (SHA-256 prefix
+9e4f18e92acd) each time. The layout built from it equals the one signed off
+in run 073 (final DEF SHA-256 prefix 6c55f014c18f). A term net that matches
+on the draw but not in every state would still be caught by ``make
+m1-equiv`` and the sign-off's equiv check.
+
+Nets the router moved
+---------------------
+
+The frozen check counts 135 nets whose wiring differs from the grade's, and
+the stage lists 126 that it routed again (58 new nets and 68 whose pins
+changed). ``make m1-rerouted`` (``checks/rerouted_nets.py`` on the two final
+DEFs and the stage's net list, run 076) names the nine others. Every one
+keeps its connections, and its wiring box overlaps nets that the stage
+routed again, so the detailed router moved part of each to make room for
+the new wires. No net outside the list changed its pins.
+
+.. code-block:: text
+
+   net          statements before / after / kept   listed nets overlapping
+   _002106_     17 / 25 / 16                        6 (eco_m1_credit_empty_2, eco_m1_status_clear_n_hub, ...)
+   _015460_     67 / 70 / 64                        13 (_049511_ status_read, _049518_ id_read, ...)
+   _026337_     28 / 28 / 22                        17
+   _027656_     67 / 67 / 62                        19 (clknet_leaf_372_core_clk, ...)
+   _041929_     239 / 240 / 228                     16
+   _058627_     26 / 26 / 21                        2 (_049511_, _049518_)
+   _069308_     9 / 18 / 8                          13 (clknet_leaf_356_core_clk, ...)
+   net11071     68 / 77 / 67                        13 (eco_m1_credit_empty_2, ...)
+   net14807     7 / 15 / 6                          9 (eco_m1_credit_empty_2_repeat1, ...)
+
 Not run in the working build: a whole sign-off in one run, which the release
 run gives, and drc beyond the draws counted in the README.
