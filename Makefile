@@ -165,6 +165,7 @@ check-selftest: scan-shift-selftest xprop-selftest
 	bash tests/check_flow_slack_selftest.sh
 	bash tests/check_spares_selftest.sh
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_drc_windows_selftest.sh
+	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_gds_digest_selftest.sh
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_mask_diff_selftest.sh
 	bash tests/check_peak_memory_selftest.sh
 	bash tests/check_rerouted_nets_selftest.sh
@@ -172,15 +173,26 @@ check-selftest: scan-shift-selftest xprop-selftest
 # DRC COVERAGE
 # The sign-off's deck sees a share of the die's windows in each run, and
 # --seed draws others. drc-seed-NAME-SEED runs drc alone on revision NAME
-# with one seed, in a folder of its own, and drc-windows-NAME counts the
-# windows that all such runs of NAME and its last whole sign-off saw
-# together. A seed of 0 stands for the default draw. The layout is not
-# rebuilt here.
+# with one seed, in a folder of its own. A seed of 0 stands for the default
+# draw. The run folders do not outlive the build, so drc-record-NAME adds a
+# row for each draw of NAME and its last whole sign-off to runs/drc/NAME.csv,
+# keyed by the SHA-256 of the layout's DEF and a digest of its GDS that leaves
+# out the write dates, and drc-windows-NAME counts the windows of the rows
+# that match the layout as built, with the share of routed wiring that lies
+# in them. drc-windows-runs-NAME counts the run folders themselves. The
+# layout is not rebuilt here.
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 DRC_CONFIG_mlb := $(SIGNOFF_CONFIG)
 DRC_CONFIG_mlb_b := signoff/mlb_b.toml
 DRC_CONFIG_mlb_fast := signoff/mlb_fast.toml
 DRC_CONFIG_mlb_fast_m1 := signoff/mlb_fast_m1.toml
+
+# Recursive, because the revisions' folders are set in files included below.
+DRC_LAYOUT_mlb = $(RESULTS_DIR)
+DRC_LAYOUT_mlb_b = $(B_RESULTS)
+DRC_LAYOUT_mlb_fast = $(FAST_RESULTS)
+DRC_LAYOUT_mlb_fast_m1 = $(M1_RESULTS)
+DRC_RUNS = $(patsubst %/drc,%,$(wildcard build/signoff/$(1)/drc)) $(sort $(wildcard build/signoff/drc_$(1)_seed*))
 
 drc-seed-%:
 	$(SIGNOFF) run $(DRC_CONFIG_$(word 1,$(subst -, ,$*))) --only drc \
@@ -193,9 +205,16 @@ DRC_SEEDS ?= 1 2 3 4
 drc-seeds-%:
 	for seed in $(DRC_SEEDS); do nice -n 19 $(MAKE) --no-print-directory drc-seed-$*-$$seed || exit 1; done
 
+drc-record-%:
+	$(KLAYOUT_PYTHON) checks/drc_windows.py $(call DRC_RUNS,$*) --record runs/drc/$*.csv \
+	  --gds $(DRC_LAYOUT_$*)/6_final.gds --def $(DRC_LAYOUT_$*)/6_final.def
+
 drc-windows-%:
-	$(KLAYOUT_PYTHON) checks/drc_windows.py $(patsubst %/drc,%,$(wildcard build/signoff/$*/drc)) \
-	  $(sort $(wildcard build/signoff/drc_$*_seed*)) $(if $(DRC_FOCUS_$*),--focus $(DRC_FOCUS_$*))
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --from-record runs/drc/$*.csv --gds $(DRC_LAYOUT_$*)/6_final.gds \
+	  --def $(DRC_LAYOUT_$*)/6_final.def $(if $(DRC_FOCUS_$*),--focus $(DRC_FOCUS_$*))
+
+drc-windows-runs-%:
+	$(KLAYOUT_PYTHON) checks/drc_windows.py $(call DRC_RUNS,$*) $(if $(DRC_FOCUS_$*),--focus $(DRC_FOCUS_$*))
 
 # OWN GATE-LEVEL CHECKS
 .PHONY: scan-shift xprop equiv equiv-synth scan-shift-selftest xprop-selftest

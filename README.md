@@ -335,8 +335,9 @@ the grade's stages and checks, `make endpoint-classes` (every setup endpoint
 on the global routes by class), `make fast-image`, `make views` and `make
 views-check` (all four configurations), `make ir-points`, `make
 b-ir-points` and `make fast-ir-points` (drop fed at points), `make
-drc-seed-NAME-SEED`, `make drc-seeds-NAME DRC_SEEDS=...` and `make
-drc-windows-NAME` (DRC with other window draws, and the windows seen), and
+drc-seed-NAME-SEED`, `make drc-seeds-NAME DRC_SEEDS=...`, `make
+drc-record-NAME` and `make drc-windows-NAME` (DRC with other window draws,
+kept as rows of `runs/drc/NAME.csv`, and the windows and wiring seen), and
 `make m1-STAGE` for the metal revision (`m1-src`, `m1-sim`, `m1-synth`,
 `m1-terms`, `m1-eco`, `m1-final`, `m1-gds`, `m1-image`, `m1-mask-diff`,
 `m1-ir-points`, `m1-tcl`, `m1-signoff-slack`), `make fast-spares-image`,
