@@ -249,15 +249,17 @@ FAST_SIGNOFF_FLAGS :=
 M1_SIGNOFF_FLAGS :=
 .PHONY: signoff signoff-memory model
 # The layouts and own checks come first, one after the other. The whole
-# sign-offs then run SIGNOFF_AT_ONCE at a time, the two longest first, on
-# SIGNOFF_CORES cores each. checks/peak_memory.py measures each sign-off's
-# peak memory (summed over its processes) and the machine's lowest free
-# memory, and the run fails when the machine's free memory fell below
-# MEMORY_FLOOR_GB. The integration notes give the measured figures behind
-# the setting. -k lets every configuration reach its verdict when another
-# fails.
+# sign-offs then run in the groups of SIGNOFF_GROUPS, one group after the
+# other and the sign-offs of a group side by side, on SIGNOFF_CORES cores
+# each. checks/peak_memory.py measures each sign-off's peak memory (summed
+# over its processes) and the machine's lowest free memory, and the run
+# fails when the machine's free memory fell below MEMORY_FLOOR_GB. At 3
+# cores the grade and the metal revision peaked at 21.3 and 19.0 GB and the
+# base and stepping B at 17.5 and 18.2 GB (release 1.3's run), so only the
+# base and stepping B fit together under the floor of the machine's 47 GB.
+# -k lets every configuration reach its verdict when another fails.
+SIGNOFF_GROUPS := mlb_fast mlb_fast_m1 mlb+mlb_b
 SIGNOFF_ORDER := mlb_fast mlb_fast_m1 mlb mlb_b
-SIGNOFF_AT_ONCE := 2
 SIGNOFF_CORES := 3
 MEMORY_FLOOR_GB := 8
 MEMORY_DIR := build/signoff/memory
@@ -267,9 +269,16 @@ signoff: gds routed-checks targets scan-shift xprop equiv \
          b-gds b-routed-checks b-scan-shift b-xprop b-equiv \
          fast-gds fast-routed-checks fast-spares-check fast-scan-shift fast-xprop fast-equiv fast-lockstep \
          m1-gds m1-routed-checks m1-spares-check m1-scan-shift m1-xprop m1-equiv m1-lockstep
+	$(MAKE) --no-print-directory signoff-runs
+
+.PHONY: signoff-runs
+signoff-runs:
 	rm -f $(foreach c,$(SIGNOFF_ORDER),$(MEMORY_DIR)/$(c).json)
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_AT_ONCE) $(addprefix signoff-run-,$(SIGNOFF_ORDER)); \
-	  status=$$?; $(MAKE) --no-print-directory signoff-memory || status=1; exit $$status
+	status=0; \
+	for group in $(SIGNOFF_GROUPS); do \
+	  $(MAKE) --no-print-directory -k -j 2 $$(printf 'signoff-run-%s ' $${group//+/ }) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-memory || status=1; exit $$status
 
 # The memory figures of the last whole sign-offs, against the floor.
 signoff-memory:
