@@ -574,26 +574,52 @@ all of them. The 64 unused spare flops are on no chain.
 Sign-off status
 ===============
 
-The metal revision passes every sign-off check in the working build of
-commit 5b3e094, run in parts (run 071, drc in separate draws, run 072): +23.1 ps of setup at SS at 800 ps,
-+4.7 ps of hold at FF, 184 mW on the workload, and a drop of 1.19% (VDD) and
-1.58% (VSS) along the straps and 2.03% and 1.78% fed at points. The figures
-that rest on the macros' typical-only views are estimates. Its DRC windows
-are counted in the README. In release 1.3's run from a clean clone of commit
-3622a59 (run 073) it passed every check at the release bars but record, whose
-wire length figure had not been recorded, so it is not yet signed off at the
-release bars. The same run signs off the base revision and the grade at the
-release bars with release 1.2's figures; stepping B's release sign-off did not
-finish.
+Release 1.3 (commit 249e7fe, run 077) signs off all four configurations at
+the release bars from one ``make signoff`` on a clean clone: SIGNOFF PASS
+for the base, stepping B, the grade and the metal revision. The metal
+revision has +23.1 ps of setup at SS at 800 ps, +4.7 ps of hold at FF,
+184 mW on the workload, and a drop of 1.19% (VDD) and 1.58% (VSS) along the
+straps, 2.03% and 1.78% fed at points (run 071). The figures that rest on the
+macros' typical-only views are estimates. The DRC windows that each layout's
+draws saw are recorded in ``runs/drc/`` and counted in the README.
+
+Memory of the sign-off run
+--------------------------
+
+A whole sign-off of one of these blocks holds most of its memory in a few of
+its checks, so the core count changes its peak less than the count of
+sign-offs running at once. Release 1.3's run measured each at 3 cores
+(``checks/peak_memory.py``, proportional set size summed over the
+sign-off's processes every 2 s):
+
+============= =========== ========== =============================
+Configuration Peak memory Run time   Lowest free memory of the run
+============= =========== ========== =============================
+mlb_fast      21.3 GB     74 min     9.15 GB
+mlb_fast_m1   19.0 GB     76 min     9.47 GB
+mlb           17.5 GB     47 min     11.37 GB
+mlb_b         18.2 GB     51 min     11.3 GB
+============= =========== ========== =============================
+
+The machine has 47.2 GB, and the run must keep 8 GB free. Two sign-offs fit
+together only when their peaks add up to 39 GB or less, which holds for the
+base beside stepping B (35.7 GB) and for no pair with the grade or the metal
+revision in it. ``make signoff`` therefore runs the grade alone, then the
+metal revision alone, then the base beside stepping B, each on 3 cores, and
+fails when the machine's free memory falls below 8 GB
+(``SIGNOFF_GROUPS``, ``MEMORY_FLOOR_GB``). Release 1.3's run itself ran two
+at a time and kept 9.15 GB free at its lowest. The grouped schedule takes
+about 3 hours 20 minutes of sign-off and has not been run as a whole. Two
+sign-offs at the default core count were killed by memory in run 073.
 
 The 1.25 GHz grade is signed off in the working build of commit f12bccc
 (run 059, SIGNOFF PASS mlb_fast, 29 checks): +23.5 ps of setup at SS at
 800 ps, +6.7 ps of hold at FF, 184 mW on the workload, and a drop of 1.58%
 along the straps and 2.03% (VDD) and 1.78% (VSS) fed at points, at the 800 ps
 workload's power with 3.4 mW a macro. These rest on the macros' typical-only
-views and are estimates. Release 1.2 (commit f12bccc, run 060) signs off all
-three configurations at the release bars from a clean clone, with the same
-figures.
+views and are estimates. Release 1.2 (commit f12bccc, run 060) signed off
+all three configurations at the release bars from a clean clone with the same
+figures, the grade's sign-off started by hand beside stepping B's.
 
 Release 1.1 is commit b37f4af, rebuilt and signed off from a clean clone in
 run 050. Both revisions are signed off there at the release bars (SIGNOFF

@@ -73,3 +73,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 072,drc-seeds-mlb_fast_m1,5b3e094,make drc-seeds-mlb_fast_m1 (default draw and seeds 1 to 12; 247 of 300 windows; 83 of 99 changed; all clean),,,,,0,,
 073,release-1.3-clean-clone,3622a59,make signoff then sign-offs by hand (-j 3/4): mlb PASS; mlb_fast PASS; mlb_fast_m1 FAIL on record only (wire_length_um not recorded); mlb_b killed (memory and time),23.1,0,4.7,0,0,,89545
 074,ci-clean-clone-9,3622a59,.ci/run (34 passed; about 33 minutes),,,,,,,
+075,release-1.3-clean-clone-d0441d1,d0441d1,make signoff (all four --release; stopped by hand as the sign-offs began to take the term search fix),,,,,,,
+076,eco-terms-hash-seed,249e7fe,flow/eco_m1_nets.py under hash seeds 1 to 3 (old: three term files; sorted: the clean clone's) and make m1-rerouted (135 = 126 listed + 9 moved by the router),,,,,,,
+077,release-1.3-clean-clone,249e7fe,make signoff (all four --release; SIGNOFF PASS mlb; mlb_b; mlb_fast; mlb_fast_m1; peak memory 21.3/19.0/17.5/18.2 GB; lowest free 9.15 GB),5.8,0,5.8,0,0,,88344
