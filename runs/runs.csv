@@ -76,3 +76,5 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 075,release-1.3-clean-clone-d0441d1,d0441d1,make signoff (all four --release; stopped by hand as the sign-offs began to take the term search fix),,,,,,,
 076,eco-terms-hash-seed,249e7fe,flow/eco_m1_nets.py under hash seeds 1 to 3 (old: three term files; sorted: the clean clone's) and make m1-rerouted (135 = 126 listed + 9 moved by the router),,,,,,,
 077,release-1.3-clean-clone,249e7fe,make signoff (all four --release; SIGNOFF PASS mlb; mlb_b; mlb_fast; mlb_fast_m1; peak memory 21.3/19.0/17.5/18.2 GB; lowest free 9.15 GB),5.8,0,5.8,0,0,,88344
+078,drc-seeds-base-grade,858194b,make drc-seed (mlb seeds 1 to 12: 249 of 300; mlb_fast seeds 1 to 8: 228 of 300; recorded in runs/drc; all clean),,,,,0,,
+079,ci-clean-clone-10,858194b,.ci/run (34 passed; 34 minutes),,,,,,,
