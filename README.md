@@ -96,9 +96,11 @@ that `signoff/pending` lists is reported as such and does not fail the run;
 the list is empty. From a clean clone of commit 858194b with an empty HOME it passed all 34 steps in 34 minutes (run 079).
 
 `make signoff` rebuilds all four configurations to GDS, runs the project's
-own checks on each and then each whole sign-off, two at a time on three
-cores each, with their peak memory measured against an 8 GB floor (outside
-CI, about 2 hours 20 minutes two at a time; about 3 hours 40 minutes in the present groups). A release sets `SIGNOFF_FLAGS`, `B_SIGNOFF_FLAGS`,
+own checks on each and then the whole sign-offs on three cores each, in
+groups that keep 8 GB of the machine free by their measured peak memory (the
+grade alone, the metal revision alone, then the base beside stepping B;
+`doc/integration.rst`). Outside CI; release 1.3's run, two at a time, took
+2 hours 22 minutes, and the grouped schedule has not been run as a whole. A release sets `SIGNOFF_FLAGS`, `B_SIGNOFF_FLAGS`,
 `FAST_SIGNOFF_FLAGS` and `M1_SIGNOFF_FLAGS` to `--release`. Stages run one
 by one as `make synth`, `floorplan`, `place`, `cts`, `global-route`,
 `route`, `final`, `gds`, with `b-`, `fast-` and `m1-` prefixes for the other
