@@ -326,8 +326,9 @@ Every fix is in the specification.
        that traffic lasts, where the base revision stops every lane.
      - medium
      - No logic change, since the rule is the requirement's. The
-       specification states the unbounded wait for T from 1 to 3 and
-       recommends T from 4 to 8.
+       specification states that the wait has no bound at any T from 1 to
+       15, since a lane with an empty group register is never skipped, and
+       recommends T from 4 to 8 for full rate only.
      - skip_threshold (T = 2 with small groups streaming)
    * - 38
      - A starved lane fills its FIFO and region within about 15 cycles of

@@ -165,9 +165,11 @@ to be reset with it. Each reset pin may change at any time. The block
 synchronizes it in its own domain, and the clocks must run while it is low.
 
 * Order. Assert core_rst_n to the block, the gate array's side of the eight
-  gate-side ports and the sequencer's state for this bridge together. Release
-  them in any order. The block takes 128 core cycles after the release for
-  its sweep and shows nothing on its ports meanwhile.
+  gate-side ports and the sequencer's state for this bridge together. Hold
+  the gate array's side and the sequencer in reset for at least four core_clk
+  cycles after core_rst_n falls, so that the block's outputs have cleared,
+  then release them in any order. The block takes 128 core cycles after the
+  release for its sweep and shows nothing on its ports meanwhile.
 * Gate array. It then holds no inbound credit, treats no outbound event as
   outstanding, and returns outbound credits only for groups received after
   the reset. It sends nothing on gate_in until credits arrive, which happens
@@ -435,7 +437,9 @@ clocks and constraints are the same, and only the block's contents differ.
 * Software reads ID bits [7:0]: 0x01 for the base revision, 0x02 for stepping
   B. In stepping B it enables the rule by writing T, with a read-modify-write
   of CONTROL, since lane_enable shares the register. We recommend T from 4 to
-  8 (see the specification, section Stepping B).
+  8, which keeps full rate under the sustained workload. No nonzero T bounds
+  the wait of a group while other lanes' smaller groups to its port keep
+  coming (see the specification, section Stepping B).
 * Stepping B was made as an ECO on the routed base database, so both
   revisions keep the same clock tree, macros and cell placement apart from
   the ECO's cells.

@@ -97,8 +97,9 @@ Gate-side ports (east edge, core_clk, 585 ps in and out)
      - 100
      - Four 25-bit bit events, slot j at [25j+24:25j]. Bit 24 of a slot is
        the value and bits [23:0] the gate net. All zero in a cycle without a
-       group. In a group, a slot whose valid bit is low carries {0, gate net
-       base}.
+       group, except in the cycle after the first cycle of a core reset,
+       which can still carry a group with every valid bit low. In a group, a
+       slot whose valid bit is low carries {0, gate net base}.
    * - gate_out{p}_credit
      - in
      - 3
@@ -520,7 +521,7 @@ reset changes no register.
 
 The counters saturate at 0xFFFF and clear only at a core reset. DROP_WORD and
 LATE_WORD count up to two events a cycle, DROP_MAP one a lane and DROP_RETURN
-up to two a port. A counter shows an event some cycles after the decision, in
+one a port. A counter shows an event some cycles after the decision, in
 the value that a read performed by the core side in that cycle or later
 returns:
 
@@ -561,7 +562,11 @@ Resets
 Each reset pin may change at any time. It passes through a two-flop
 synchronizer in its own domain, so the logic enters and leaves reset two clock
 edges after the pin is sampled at its new level, and registers take their reset
-values at the edge after that. The clock must run while the pin is low.
+values at the edge after that. The clock must run while the pin is low. The
+registered outputs (gate_out valid and event, gate_in credit, seq_done_valid,
+word_out valid) keep their values until then, so the gate array's side and the
+sequencer must stay in reset for at least four core_clk cycles after
+core_rst_n falls.
 
 Let cycle R be the first core_clk cycle after a core reset in which the
 internal reset is released.
@@ -650,8 +655,9 @@ fields. Its ports and pins are the base revision's.
 * ID bits [7:0] read 0x02, where the base revision reads 0x01. CONTROL bits
   [11:8] hold T, where the base revision reads 0.
 
-The exact rule, its limits for T below 4, and the cycle in which each value
-is read are in the specification, section Stepping B.
+The exact rule, the cycle in which each value is read, and the unbounded
+wait that any nonzero T allows a group while other lanes' smaller groups to
+its port keep coming are in the specification, section Stepping B.
 
 
 Metal revision
@@ -717,7 +723,9 @@ Where requests meet
    * - A waiting event against a newer event on the other port
      - The waiting event is older and is served first. The newer event is held
        back while the older one (in the head or the skid register) targets the
-       same lane and bucket and is not stored. Otherwise it may go ahead.
+       same lane and bucket and is not stored. Otherwise it may go ahead. An
+       event that the drop check drops, judged with this cycle's NET_BASE and
+       CONTROL, has no target.
    * - Two events accepted in one cycle, one after an older skid event
      - Order is by acceptance cycle across both ports, with port 0 first in a
        tie, however long the events wait.
@@ -762,7 +770,8 @@ Where requests meet
    * - seq_sent high in the cycle right after a grant
      - Not counted for done in that cycle, because it is sampled a cycle late.
    * - A word handshake in the cycle of the done handshake
-     - The event is placed against the old base.
+     - Checked in the next cycle against the new base, the granted delta plus
+       one.
    * - A register access during a core reset
      - Completes if the core side had acknowledged it, else waits and is
        performed after the sweep (see Resets).

@@ -81,7 +81,7 @@ Boundary map entry (64 bits, one a slot and lane)
 
 Outbound bit event (25 bits)
   Bit 24 is the value and bits [23:0] the gate net, which is the entry's gate
-  net base plus the bit index.
+  net base plus the bit index, modulo 2^24.
 
 Returning bit event (25 bits)
   Bit 24 is the value and bits [23:0] the return tag: [5:0] bit index,
@@ -211,7 +211,8 @@ wait.
   the order of two writes into one FIFO, and the single spill.
 * An event is not taken while the other port holds an older event, in its head
   or its skid register, that has a target in the same lane and bucket and is
-  not stored in this cycle.
+  not stored in this cycle. An event that the drop check drops, judged with
+  this cycle's NET_BASE and CONTROL, has no target.
 * An event without a target (beyond the window) holds back nothing, because
   it can land in that bucket only after the bucket has been reported done.
 
@@ -389,8 +390,8 @@ Lane ready
 
 Map port
   The map is read in cycle t exactly when P is valid in t. A register access
-  to the map of a lane (read or write) takes the first cycle in which P is not
-  valid in that lane. A map read returns its data in the next cycle. An event
+  to the map of a lane (read or write) takes the first cycle after its first
+  BUSY cycle in which P is not valid in that lane. A map read returns its data in the next cycle. An event
   whose map read comes before the register write uses the old entry, and every
   later event uses the new one.
 
@@ -416,10 +417,12 @@ cycle.
 * At the end of the grant cycle the output register takes the group. Slot j
   of the group goes to slot j of the port as {value, gate net base + index}
   with its valid bit. An unused slot has index 0 and value 0, so it carries
-  {0, gate net base}. With no grant the whole register clears. The counter
-  updates as ``outstanding + granted count - credit_q`` and stops at zero if
-  more credits return than are outstanding. The pointer takes the granted
-  lane.
+  {0, gate net base}. With no grant the whole register clears, except that
+  its data part has no reset: in the cycle after the first cycle of a core
+  reset it can still hold a group granted in that cycle, with every valid bit
+  low. The counter updates as ``outstanding + granted count - credit_q`` and
+  stops at zero if more credits return than are outstanding. The pointer
+  takes the granted lane.
 * Credits arriving on gate_out{p}_credit in cycle t are registered at the end of
   t and subtracted at the end of t+1. A credit arriving in a grant cycle does
   not help that grant.
@@ -457,7 +460,6 @@ Inbound buffers
   enters the lane's input stage.
 * The buffer's fill is judged at the start of the cycle, so an event that
   arrives at a full buffer is dropped even when the head leaves in that cycle.
-  One port can thus count two drops in a cycle.
 * Each port keeps a count of the credits it owes. The count starts at four
   after a core reset and rises by one for each head that leaves, dropped heads
   included. gate_in{p}_credit is a register. It is high in cycle t+1 when the
@@ -548,7 +550,8 @@ Core side (core_clk)
   * BUSY: a plain register is written at the end of this cycle, or read into
     the read hold register, and the state goes to ACK with the acknowledge
     high. A write loads 0 into the read hold register. A map access waits for
-    its lane's map port (see Expander). A map read fills the read hold
+    its lane's map port, which it can take from the cycle after its first
+    BUSY cycle on (see Expander). A map read fills the read hold
     register in the cycle after its port cycle and acknowledges then. A
     MAP_LOW write, and a MAP_HIGH write with nothing staged, need no map port
     and complete in BUSY.
@@ -1037,12 +1040,13 @@ A lane that is not skipped but whose group needs more credit than its port
 has free (T = 2 and a group of four against two free credits, say) keeps
 popping while it is ready. Its group waits at the crossbar until the port's
 free credit covers it, and the expander's ready level stops its pops once its
-mask FIFO is full. Nothing is lost. With T from 1 to 3 such a group has no
-bound on its wait: other lanes whose smaller groups fit keep the port's free
-credit below the group's size for as long as their traffic lasts, while the
-base revision stops them after one cycle. With T of 4 or more, a lane pops
-only while every group fits, and the round robin grants its group within
-LANES grants of the port. We recommend T from 4 to 8.
+mask FIFO is full. Nothing is lost. At any T from 1 to 15 such a group has
+no bound on its wait while other lanes' smaller groups to its port keep
+coming: a lane whose group register is empty is never skipped, so those
+lanes take each returned credit and the port's free credit seldom reaches the
+waiting group's size. Only T = 0 bounds the wait, since the base revision
+stops the other lanes after one cycle. We recommend T from 4 to 8, which
+keeps full rate under the sustained workload (see below).
 
 Skipping holds back only the skipped lane's pops. Its entries wait in its
 FIFO and region, two FIFO entries and four region rows for each bucket. Once
