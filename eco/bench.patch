@@ -256,7 +256,7 @@
      return_every = 8;
      return_delay_min = 4;
      return_delay_max = 12;
-@@ -2061,8 +2074,11 @@
+@@ -2064,8 +2077,11 @@
    endtask
  
    // RUN: DELTA WINDOW, LATE EVENTS AND DROPS
@@ -268,7 +268,7 @@
      logic [63:0] entry;
      bring_up();
      reg_write_word(16'h0008, 32'h0000_0155);
-@@ -2091,6 +2107,14 @@
+@@ -2094,6 +2110,14 @@
      send_word(0, 4, 7, random64(), first, 0);
      send_word(1, 4, 8, random64(), first, 0);
      send_raw_word(1, {net_base_known, 7'd0, 4'd9}, random64(), first);
@@ -283,7 +283,7 @@
      send_raw_word(1, {13'd0, 7'd5, 4'd0}, random64(), first);
      send_word(1, 3, 10, random64(), first, 0);
      send_word(1, 0, 3, random64(), first, 0);
-@@ -2119,7 +2143,7 @@
+@@ -2122,7 +2146,7 @@
      late_while_done_pending(1'b0);
      late_while_done_pending(1'b1);
      final_checks();
@@ -292,7 +292,7 @@
    endtask
  
    // RUN: OVERFLOW SPILL AND REFILL
-@@ -2232,6 +2256,10 @@
+@@ -2235,6 +2259,10 @@
      // fields and read-only registers
      reg_write_word(16'h0004, 32'hFFFF_FFFF);
      reg_expect(16'h0004);
@@ -303,7 +303,7 @@
      reg_write_word(16'h0008, 32'hFFFF_E001);
      reg_expect(16'h0008);
      reg_write_word(16'h0008, 32'h0000_1ABC);
-@@ -2271,6 +2299,20 @@
+@@ -2274,6 +2302,20 @@
      reg_expect(map_address(3, 4));
      reg_expect(map_address(3, 4) + 16'd4);
  
@@ -324,7 +324,7 @@
      // a core reset between the two halves of a map write
      entry = map_value(gate_base(1, 5), 32, 1);
      reg_write_word(map_address(1, 5), entry[31:0]);
-@@ -2280,6 +2322,7 @@
+@@ -2283,6 +2325,7 @@
      reg_expect(map_address(1, 5));
      reg_expect(map_address(1, 5) + 16'd4);
      reg_expect(16'h0008);
@@ -332,7 +332,15 @@
  
      // map writes and reads on a lane that is busy with words
      load_map(2, 10, 64, 2);
-@@ -2661,41 +2704,487 @@
+@@ -2739,6 +2782,7 @@
+     longint stream_last;
+     longint grant_at [$];
+     bring_up();
++    write_threshold(8);
+     for (int l = 0; l < lanes; l++)
+       load_map(l, 3 + 8 * l, 64, l);
+ 
+@@ -2886,41 +2930,487 @@
      check_counts(0, 0, 0, 0);
    endtask
  
@@ -852,7 +860,7 @@
      for (int p = 0; p < 2; p++) begin
        word_in_valid[p] = 1'b0;
        word_in_net[p] = '0;
-@@ -2705,6 +3194,7 @@
+@@ -2930,6 +3420,7 @@
        accepted_count[p] = 0;
        previous_out_ready[p] = 1'b0;
        previous_out_word[p] = '0;
@@ -860,7 +868,7 @@
      end
      for (int p = 0; p < PORTS; p++) begin
        gate_out_credit[p] = '0;
-@@ -2715,21 +3205,13 @@
+@@ -2940,21 +3431,13 @@
        overrun_left[p] = 0;
        overrun_event[p] = '0;
        last_in_credit_cycle[p] = 0;
@@ -884,7 +892,7 @@
      next_grant = 0;
      grant_limit = -1;
      granted = 0;
-@@ -2775,6 +3257,89 @@
+@@ -3000,6 +3483,90 @@
      latency_on = 1'b0;
      latency_max = 0;
      latency_samples = 0;
@@ -911,6 +919,7 @@
 +      "core_reset":     run_core_reset();
 +      "reg_reset":      run_reg_reset();
 +      "sequencer":      run_sequencer();
++      "queued_stream":  run_queued_stream();
 +      "skip_starved":   run_skip_starved();
 +      "skip_threshold": run_skip_threshold();
 +      "skip_write":     run_skip_write();
@@ -974,24 +983,25 @@
      enter_core_reset();
      clear_core_state();
  
-@@ -2792,24 +3357,16 @@
+@@ -3017,25 +3584,16 @@
      join_none
  
      $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
 -    case (test_name)
--      "workload":   run_workload();
--      "latency":    run_latency();
--      "starvation": run_starvation();
--      "same_net":   run_same_net();
--      "window":     run_window();
--      "overflow":   run_overflow();
--      "registers":  run_registers();
--      "one_port":   run_one_port();
--      "returns":    run_returns();
--      "core_reset": run_core_reset();
--      "reg_reset":  run_reg_reset();
--      "sequencer":  run_sequencer();
--      default:      fail($sformatf("unknown run %s", test_name));
+-      "workload":      run_workload();
+-      "latency":       run_latency();
+-      "starvation":    run_starvation();
+-      "same_net":      run_same_net();
+-      "window":        run_window();
+-      "overflow":      run_overflow();
+-      "registers":     run_registers();
+-      "one_port":      run_one_port();
+-      "returns":       run_returns();
+-      "core_reset":    run_core_reset();
+-      "reg_reset":     run_reg_reset();
+-      "sequencer":     run_sequencer();
+-      "queued_stream": run_queued_stream();
+-      default:         fail($sformatf("unknown run %s", test_name));
 -    endcase
 +    foreach (cases[k]) begin
 +      if (k > 0)

@@ -2679,6 +2679,213 @@ module mlb_tb;
     check_counts(0, 0, 0, 0);
   endtask
 
+  // RUN: WORDS QUEUED BEFORE THEIR GRANT, AND DELTA CHANGES
+  logic [63:0] stream_value [MAX_LANES];   // last value offered on each lane's slot
+  longint      group_cycle [PORTS][$];     // cycles in which the port showed a group
+  int          group_size [PORTS][$];
+
+  // Lane l sends on slot 3 + 8l, which its map entry puts on port l.
+  function automatic void send_stream_word(int port, int lane, int changed, int delta, longint at);
+    stream_value[lane] = flip_bits(stream_value[lane], changed, 64);
+    send_word_at(port, lane, 3 + 8 * lane, stream_value[lane], delta, at);
+  endfunction
+
+  // words first to last - 1 of a delta in the workload's pattern
+  function automatic void send_pattern(int delta, int first, int last);
+    for (int k = first; k < last; k++)
+      send_stream_word(k % 2, k % lanes, 4 * ((2 * lanes * (k + 1)) / 4 - (2 * lanes * k) / 4), delta, 0);
+  endfunction
+
+  // Returns a quarter period after the next falling edge, once core_step has taken the cycle, and logs
+  // the groups shown in it.
+  task automatic watch_cycle();
+    @(negedge core_clk);
+    #(core_period_ns / 4.0);
+    for (int p = 0; p < PORTS; p++)
+      if (dut_gate_out_valid[p] !== 4'b0000) begin
+        group_cycle[p].push_back(cycle);
+        group_size[p].push_back(count_ones(dut_gate_out_valid[p]));
+      end
+  endtask
+
+  // The queued stream is stamped G + 1 and offered while G is granted and seq_sent is held low. Word k
+  // goes to lane k mod LANES on port k mod 2 and flips four bits, so the emitters are never the limit,
+  // and the stream fills every lane's FIFO and overflow region of bucket (G + 1)[1:0] before the grant
+  // of G + 1.
+  //
+  // The delta stream is six deltas of the workload's pattern, 40 words a lane each. While a delta is
+  // granted, the first two words of every lane for the next delta are offered behind it. They fill
+  // that bucket's FIFOs and leave its regions empty, and the rest of the next delta is offered once
+  // it is granted. The next grant is allowed while done is still pending, so the bench never holds
+  // it back.
+  task automatic run_queued_stream();
+    int queued;
+    int first_delta;
+    int deltas;
+    int per_delta;
+    int mark;
+    int accepts;
+    int idle;
+    int idle_max;
+    int idle_min;
+    int events;
+    longint offered;
+    longint both_low;
+    longint opened;
+    longint start;
+    longint last;
+    longint next;
+    longint stream_first;
+    longint stream_last;
+    longint grant_at [$];
+    bring_up();
+    for (int l = 0; l < lanes; l++)
+      load_map(l, 3 + 8 * l, 64, l);
+
+    // No bit returns, because the sequencer would wait for the returns before each grant.
+    return_every = 0;
+
+    // first write of every slot
+    next_grant = 60;
+    grant_limit = 60;
+    for (int l = 0; l < lanes; l++) begin
+      stream_value[l] = random64();
+      send_word(l % 2, l, 3 + 8 * l, stream_value[l], 60, 0);
+    end
+    wait_done(60);
+
+    // queued stream until both ports stop
+    queued = 62;
+    sent_hold = 1'b1;
+    grant_limit = queued - 1;
+    wait_grant(queued - 1);
+    offered = cycle + 2;
+    for (int k = 0; k < 2300; k++)
+      send_stream_word(k % 2, k % lanes, 4, queued, offered);
+    both_low = -1;
+    while (both_low < 0) begin
+      watch_cycle();
+      if (cycle == offered && !(word_in_valid[0] && word_in_valid[1]))
+        fail("bench: the queued stream was not offered on both ports in its first cycle");
+      if (cycle >= offered && dut_word_in_ready[0] === 1'b0 && dut_word_in_ready[1] === 1'b0)
+        both_low = cycle;
+      else if (cycle >= offered + 200)
+        fail("queued stream: word_in0_ready and word_in1_ready were not low together within 200 cycles");
+    end
+    $display("FIGURE queued_fill_cycles %0d", both_low - offered);
+
+    // done(G), the grant of G + 1 and the accepts after it
+    sent_hold = 1'b0;
+    grant_limit = queued;
+    wait_grant(queued);
+    opened = grant_cycle;
+    wait_until(opened + 1050);
+    if (offers[0].size() == 0 || offers[1].size() == 0) begin
+      fail("bench: the queued stream ended inside its window");
+      return;
+    end
+    accepts = 0;
+    for (int p = 0; p < 2; p++)
+      foreach (taken_log[p][n])
+        if (taken_log[p][n] >= opened + 50 && taken_log[p][n] < opened + 1050)
+          accepts++;
+    $display("FIGURE queued_word_accepts_per_cycle %0.3f", real'(accepts) / 1000.0);
+    wait_done(queued);
+
+    // delta stream
+    first_delta = queued + 1;
+    deltas = 6;
+    per_delta = 40 * lanes;
+    for (int p = 0; p < PORTS; p++) begin
+      group_cycle[p].delete();
+      group_size[p].delete();
+    end
+    mark = accepted_count[0] + accepted_count[1] + 2 * lanes;
+    send_pattern(first_delta, 0, 2 * lanes);
+    for (int d = 0; d < deltas; d++) begin
+      start = cycle;
+      while (accepted_count[0] + accepted_count[1] < mark) begin
+        watch_cycle();
+        if (cycle - start > 2000)
+          fail($sformatf("the words offered before the grant of delta %0d were not accepted", first_delta + d));
+      end
+      watch_cycle();
+      watch_cycle();
+      if (d > 0 && last_done >= first_delta + d - 1)
+        fail($sformatf("bench: done(%0d) came before the first words of delta %0d were stored", first_delta + d - 1,
+                       first_delta + d));
+      grant_limit = first_delta + d;
+      start = cycle;
+      while (!(grant_open && granted == first_delta + d)) begin
+        watch_cycle();
+        if (cycle - start > 2000)
+          fail($sformatf("delta %0d was never granted", first_delta + d));
+      end
+      grant_at.push_back(grant_cycle);
+      send_pattern(first_delta + d, 2 * lanes, per_delta);
+      mark += per_delta - 2 * lanes;
+      if (d < deltas - 1) begin
+        send_pattern(first_delta + d + 1, 0, 2 * lanes);
+        mark += 2 * lanes;
+      end
+    end
+    start = cycle;
+    while (last_done < first_delta + deltas - 1) begin
+      watch_cycle();
+      if (cycle - start > 2000)
+        fail($sformatf("no done for delta %0d", first_delta + deltas - 1));
+    end
+
+    // Port p's last group before a grant belongs to the delta before, and its first group after it to
+    // the new delta.
+    idle_max = -1;
+    idle_min = 1 << 30;
+    for (int c = 1; c < deltas; c++)
+      for (int p = 0; p < lanes; p++) begin
+        last = -1;
+        next = -1;
+        foreach (group_cycle[p][n])
+          if (group_cycle[p][n] <= grant_at[c])
+            last = group_cycle[p][n];
+          else if (next < 0)
+            next = group_cycle[p][n];
+        if (last <= grant_at[c - 1] || next < 0 || (c < deltas - 1 && next > grant_at[c + 1])) begin
+          fail($sformatf("bench: gate_out%0d shows no group of delta %0d or of delta %0d", p, first_delta + c - 1,
+                         first_delta + c));
+          return;
+        end
+        idle = int'(next - last - 1);
+        if (idle > idle_max)
+          idle_max = idle;
+        if (idle < idle_min)
+          idle_min = idle;
+      end
+    stream_first = -1;
+    stream_last = -1;
+    for (int p = 0; p < lanes; p++)
+      foreach (group_cycle[p][n]) begin
+        if (group_cycle[p][n] > grant_at[0] && (stream_first < 0 || group_cycle[p][n] < stream_first))
+          stream_first = group_cycle[p][n];
+        if (group_cycle[p][n] > stream_last)
+          stream_last = group_cycle[p][n];
+      end
+    events = 0;
+    for (int p = 0; p < PORTS; p++)
+      foreach (group_cycle[p][n])
+        if (group_cycle[p][n] >= stream_first && group_cycle[p][n] <= stream_last)
+          events += group_size[p][n];
+    if (stream_first < 0 || events == 0) begin
+      fail("bench: the delta stream showed no bit event");
+      return;
+    end
+    $display("FIGURE delta_change_idle_gate_cycles %0d", idle_max);
+    $display("FIGURE delta_change_idle_gate_cycles_min %0d", idle_min);
+    $display("FIGURE delta_stream_bit_events_per_lane_cycle %0.3f",
+             real'(events) / real'(lanes * (stream_last - stream_first + 1)));
+    final_checks();
+    check_counts(0, 0, 0, 0);
+  endtask
+
   // START
   initial begin
     int seed;
@@ -2811,19 +3018,20 @@ module mlb_tb;
 
     $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
     case (test_name)
-      "workload":   run_workload();
-      "latency":    run_latency();
-      "starvation": run_starvation();
-      "same_net":   run_same_net();
-      "window":     run_window();
-      "overflow":   run_overflow();
-      "registers":  run_registers();
-      "one_port":   run_one_port();
-      "returns":    run_returns();
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "sequencer":  run_sequencer();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "starvation":    run_starvation();
+      "same_net":      run_same_net();
+      "window":        run_window();
+      "overflow":      run_overflow();
+      "registers":     run_registers();
+      "one_port":      run_one_port();
+      "returns":       run_returns();
+      "core_reset":    run_core_reset();
+      "reg_reset":     run_reg_reset();
+      "sequencer":     run_sequencer();
+      "queued_stream": run_queued_stream();
+      default:         fail($sformatf("unknown run %s", test_name));
     endcase
     if (!failed) begin
       $display("%0d core cycles, %0d words accepted, %0d bit events checked, %0d word events checked",
