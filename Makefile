@@ -169,6 +169,7 @@ check-selftest: scan-shift-selftest xprop-selftest
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/check_mask_diff_selftest.sh
 	bash tests/check_peak_memory_selftest.sh
 	bash tests/check_rerouted_nets_selftest.sh
+	bash tests/check_throughput_selftest.sh
 
 # DRC COVERAGE
 # The sign-off's deck sees a share of the die's windows in each run, and
@@ -304,3 +305,24 @@ model:
 # STEPPING B, HAND-OFF VIEWS AND THE 1.25 GHZ GRADE
 include $(sort $(wildcard eco/*.mk)) $(wildcard flow/views.mk) fast/grade.mk fast/lockstep.mk \
   $(sort $(wildcard m1/*.mk))
+
+# THROUGHPUT OUTSIDE ONE DELTA
+# The bench's queued_stream run in every configuration: words queued before
+# their grant and a stream of deltas. It is not one of the sign-off's twelve
+# runs. throughput-runs needs each run to pass and print its figures, and
+# throughput compares them with the requirement.
+THROUGHPUT_LOGS := base=build/tb/queued_stream.log b=build/b/tb/queued_stream.log \
+  fast=build/fast/tb/queued_stream.log m1=build/m1/tb/queued_stream.log
+
+.PHONY: throughput throughput-runs
+throughput-runs: b-src fast-src m1-src
+	$(MAKE) --no-print-directory sim SIM_RUNS=queued_stream
+	$(MAKE) --no-print-directory sim SIM_DIR=$(B_DIR)/tb SIM_FILES='$(B_SIM_FILES)' SIM_RUNS=queued_stream
+	$(MAKE) --no-print-directory sim SIM_DIR=$(FAST_DIR)/tb SIM_FILES='$(FAST_SIM_FILES)' SIM_RUNS=queued_stream \
+	  SIM_PERIOD_NS=0.8
+	$(MAKE) --no-print-directory sim SIM_DIR=$(M1_DIR)/tb SIM_FILES='$(M1_SIM_FILES)' SIM_RUNS=queued_stream \
+	  SIM_PERIOD_NS=0.8
+	python3 checks/throughput.py --figures-only $(THROUGHPUT_LOGS)
+
+throughput:
+	python3 checks/throughput.py $(THROUGHPUT_LOGS)
