@@ -234,9 +234,11 @@ Every fix is in the specification.
      - A delta change inside the measured window costs about eight idle cycles
        at the gate ports, so the throughput figure holds only within one delta.
      - medium
-     - The sustained workload measures inside one granted delta, and the
-       specification states the cost of a delta change.
-     - workload
+     - No logic change. The sustained workload measures inside one granted
+       delta, the specification states the cost of a delta change and of words
+       queued before their grant, and the requirement is listed as missed
+       outside one delta.
+     - workload, queued_stream
    * - 27
      - The flop count and cell area were underestimated.
      - medium

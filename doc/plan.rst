@@ -932,6 +932,11 @@ built around both:
   reach the gate ports. The throughput figure holds only within one delta
   (*Canvasback-MLB design review*, row 26).
 
+The requirement of four bit events a lane a cycle and two words a cycle is
+therefore met only for a stream offered after its grant and inside one
+delta, and missed for normal traffic, whose words for later deltas arrive
+before their grant. The bench run queued_stream measures both effects.
+
 
 Floorplan
 =========
@@ -1441,6 +1446,18 @@ engines have sent that delta.
        ``FIGURE bit_events_per_lane_cycle`` and ``FIGURE word_accepts_per_cycle``
        over a steady window, which must reach 4.0 and 2.0, and gives the
        activity for power.
+   * - queued_stream
+     - Words queued before their grant, then a stream of deltas, outside the
+       sign-off's twelve runs. Both ports offer words stamped G+1 every cycle
+       while G is granted, word k to lane k mod LANES on port k mod 2, each
+       changing four bits, until both readys are low. After the grant of G+1
+       the accepts are counted over 1,000 cycles from 50 cycles after it.
+       Six deltas of 40 words a lane in the workload's pattern follow, with
+       each lane's first two words of the next delta waiting in its FIFO. It
+       prints ``FIGURE queued_word_accepts_per_cycle``,
+       ``FIGURE delta_change_idle_gate_cycles`` (and ``_min``) and
+       ``FIGURE delta_stream_bit_events_per_lane_cycle``, which the project's
+       throughput check compares with 2.0 and 4.0.
    * - latency
      - One event at a time without contention. It prints
        ``FIGURE first_bit_latency_cycles``, which must be at most 8 (7

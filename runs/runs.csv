@@ -78,3 +78,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 077,release-1.3-clean-clone,249e7fe,make signoff (all four --release; SIGNOFF PASS mlb; mlb_b; mlb_fast; mlb_fast_m1; peak memory 21.3/19.0/17.5/18.2 GB; lowest free 9.15 GB),5.8,0,5.8,0,0,,88344
 078,drc-seeds-base-grade,858194b,make drc-seed (mlb seeds 1 to 12: 249 of 300; mlb_fast seeds 1 to 8: 228 of 300; recorded in runs/drc; all clean),,,,,0,,
 079,ci-clean-clone-10,858194b,.ci/run (34 passed; 34 minutes),,,,,,,
+080,throughput-queued-stream,14c9da4,make throughput-runs and make throughput on a clean clone (queued_stream in all four configurations: 1.000 word a cycle queued before the grant; 8 idle gate-port cycles a delta change; 3.750 bit events a lane a cycle over 100-cycle deltas; fill 27 cycles; requirement missed and listed),,,,,,,

@@ -35,7 +35,10 @@ names another run. Runs and commits are listed in `runs/runs.csv`.
 | Scan | 16 chains, full scan | shift passes | shift passes | shift passes | shift passes, 8 new flops on chains |
 | Routing | signals M1 to M7 | M2 to M7, DRC and LVS pass | same | same | same; masks M2 to M7, V1 to V6 change |
 | DRC windows seen | | 249 of 300, 90.0% of wiring (runs 077, 078) | 60 of 300, 23.9% of wiring (run 077; list started afresh) | 228 of 300, 84.0% of wiring (runs 077, 078) | 247 of 300, 90.2% of wiring; 83 of 99 changed windows (run 072) |
-| Latency, throughput | at most 8 cycles; 4 bit events a lane a cycle, 2 words a cycle | 7; 4.000, 2.000 | 7; 4.000, 2.000 | 7; 4.000, 2.000 | 7; 4.000, 2.000 |
+| Latency | at most 8 cycles | 7 | 7 | 7 | 7 |
+| Throughput, stream offered after its grant, inside one delta | 4 bit events a lane a cycle, 2 words a cycle | 4.000, 2.000 | 4.000, 2.000 | 4.000, 2.000 | 4.000, 2.000 |
+| Throughput, words queued before their grant (run 080, 14c9da4) | 2 words a cycle | **missed**: 1.000 | **missed**: 1.000 | **missed**: 1.000 | **missed**: 1.000 |
+| Throughput across delta changes (run 080, 14c9da4) | 4 bit events a lane a cycle | **missed**: 8 idle gate-port cycles a change, 3.750 over 100-cycle deltas | **missed**: the same | **missed**: the same | **missed**: the same |
 | Static IR drop along the straps, VDD and VSS | at most 3% a rail | 1.06%, 1.26% | 1.06%, 1.26% | 1.19%, 1.58% | 1.19%, 1.58% |
 | Static IR drop fed at points | at most 3% a rail | 1.81%, 1.59% (run 024, 66d0260) | 1.81%, 1.58% (run 047, 88c6b36) | 2.03%, 1.78% (run 059, f12bccc) | 2.03%, 1.78% (run 071, 5b3e094) |
 | Power (workload) | | 165 mW | 164 mW | 184 mW | 184 mW |
@@ -63,6 +66,14 @@ Closed:
 - Hand-off views of every configuration (`make views`, `make views-check`).
 
 Open:
+- Throughput is missed outside one granted delta. Words that arrive before
+  their grant, as the four-delta window lets engines send them, spill into
+  the overflow regions, which then take one spill and give one refill a
+  cycle for as long as the stream lasts, so the two word ports accept one
+  word a cycle together. Each delta change leaves the gate-side ports idle
+  for 8 cycles, because done waits for the crossbar to empty before the next
+  grant starts its pops. The bench run queued_stream measures both (`make
+  throughput-runs`, `make throughput`), and `signoff/pending` lists the miss.
 - No layout has had all 300 DRC windows through the sign-off's deck, which
   checks 60 a run. The counts above add up the draws recorded in
   `runs/drc/`; every draw was clean, and the router's own check covers the
@@ -93,7 +104,7 @@ project's target, scan shift, four-state and equivalence checks on the
 layout, the lockstep benches of the grade and the metal revision, and the
 self-tests of the project's own checks; `.ci/run` lists the steps. A miss
 that `signoff/pending` lists is reported as such and does not fail the run;
-the list is empty. From a clean clone of commit 858194b with an empty HOME it passed all 34 steps in 34 minutes (run 079).
+the list holds the throughput miss alone. From a clean clone of commit 858194b with an empty HOME it passed all 34 steps in 34 minutes (run 079).
 
 `make signoff` rebuilds all four configurations to GDS, runs the project's
 own checks on each and then the whole sign-offs on three cores each, in
