@@ -391,7 +391,8 @@ Lane ready
 Map port
   The map is read in cycle t exactly when P is valid in t. A register access
   to the map of a lane (read or write) takes the first cycle after its first
-  BUSY cycle in which P is not valid in that lane. A map read returns its data in the next cycle. An event
+  BUSY cycle in which P is not valid in that lane. A map read returns its
+  data in the next cycle. An event
   whose map read comes before the register write uses the old entry, and every
   later event uses the new one.
 
@@ -551,7 +552,7 @@ Core side (core_clk)
     the read hold register, and the state goes to ACK with the acknowledge
     high. A write loads 0 into the read hold register. A map access waits for
     its lane's map port, which it can take from the cycle after its first
-    BUSY cycle on (see Expander). A map read fills the read hold
+    BUSY cycle (see Expander). A map read fills the read hold
     register in the cycle after its port cycle and acknowledges then. A
     MAP_LOW write, and a MAP_HIGH write with nothing staged, need no map port
     and complete in BUSY.
