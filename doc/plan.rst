@@ -392,9 +392,8 @@ Map port
   The map is read in cycle t exactly when P is valid in t. A register access
   to the map of a lane (read or write) takes the first cycle after its first
   BUSY cycle in which P is not valid in that lane. A map read returns its
-  data in the next cycle. An event
-  whose map read comes before the register write uses the old entry, and every
-  later event uses the new one.
+  data in the next cycle. An event whose map read comes before the register
+  write uses the old entry, and every later event uses the new one.
 
 Each lane's group travels east as the gate net base, four 6-bit indices, four
 values, four valid bits, the port and a group valid (60 wires). The gate net
