@@ -315,13 +315,11 @@ THROUGHPUT_LOGS := base=build/tb/queued_stream.log b=build/b/tb/queued_stream.lo
   fast=build/fast/tb/queued_stream.log m1=build/m1/tb/queued_stream.log
 
 .PHONY: throughput throughput-runs
-throughput-runs: b-src fast-src m1-src
+throughput-runs:
 	$(MAKE) --no-print-directory sim SIM_RUNS=queued_stream
-	$(MAKE) --no-print-directory sim SIM_DIR=$(B_DIR)/tb SIM_FILES='$(B_SIM_FILES)' SIM_RUNS=queued_stream
-	$(MAKE) --no-print-directory sim SIM_DIR=$(FAST_DIR)/tb SIM_FILES='$(FAST_SIM_FILES)' SIM_RUNS=queued_stream \
-	  SIM_PERIOD_NS=0.8
-	$(MAKE) --no-print-directory sim SIM_DIR=$(M1_DIR)/tb SIM_FILES='$(M1_SIM_FILES)' SIM_RUNS=queued_stream \
-	  SIM_PERIOD_NS=0.8
+	$(MAKE) --no-print-directory b-sim B_SIM_RUNS=queued_stream
+	$(MAKE) --no-print-directory fast-sim B_SIM_RUNS=queued_stream
+	$(MAKE) --no-print-directory m1-sim M1_SIM_RUNS=queued_stream
 	python3 checks/throughput.py --figures-only $(THROUGHPUT_LOGS)
 
 throughput:
