@@ -578,10 +578,11 @@ all of them. The 64 unused spare flops are on no chain.
 Sign-off status
 ===============
 
-Release 1.3 (commit 249e7fe, run 077) signs off all four configurations at
-the release bars from one ``make signoff`` on a clean clone: SIGNOFF PASS
-for the base, stepping B, the grade and the metal revision. The metal
-revision has +23.1 ps of setup at SS at 800 ps, +4.7 ps of hold at FF,
+Release 1.3 (commit 249e7fe, run 077) gives SIGNOFF PASS for all four
+configurations at the release bars from one ``make signoff`` on a clean
+clone: the base, stepping B, the grade and the metal revision. The design is
+not signed off while the throughput miss listed in the README stands. The
+metal revision has +23.1 ps of setup at SS at 800 ps, +4.7 ps of hold at FF,
 184 mW on the workload, and a drop of 1.19% (VDD) and 1.58% (VSS) along the
 straps, 2.03% and 1.78% fed at points (run 071). The figures that rest on the
 macros' typical-only views are estimates. The DRC windows that each layout's

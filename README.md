@@ -6,11 +6,14 @@ turns each word event from the engines into bit events for the gate array,
 and gathers the bit events that come back into word events. The block is
 hardened flat in ASAP7 at 900 ps at the slow corner (SS, 0.63 V, 100 C) with
 five lanes, 16 SRAM macros and about 89,000 placed cells. Four
-configurations are built and signed off from this checkout: the base
-revision (`mlb`), stepping B (`mlb_b`, a functional ECO on the routed base),
-the 1.25 GHz grade (`mlb_fast`, stepping B's function at 800 ps on the same
-outline and pins) and the grade's metal revision (`mlb_fast_m1`, eight
-credit-empty status bits built from spare cells, base layers unchanged).
+configurations are built from this checkout and pass the sign-off command at
+every level (release 1.3): the base revision (`mlb`), stepping B (`mlb_b`, a
+functional ECO on the routed base), the 1.25 GHz grade (`mlb_fast`, stepping
+B's function at 800 ps on the same outline and pins) and the grade's metal
+revision (`mlb_fast_m1`, eight credit-empty status bits built from spare
+cells, base layers unchanged). The design is not signed off, because its
+throughput requirement is missed outside one granted delta (see the table
+below).
 
 <img src="doc/images/mlb_routed.png" width="240" alt="Routed layout of the base revision">
 
