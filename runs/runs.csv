@@ -81,3 +81,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 080,throughput-queued-stream,14c9da4,make throughput-runs and make throughput on a clean clone (queued_stream in all four configurations: 1.000 word a cycle queued before the grant; 8 idle gate-port cycles a delta change; 3.750 bit events a lane a cycle over 100-cycle deltas; fill 27 cycles; requirement missed and listed),,,,,,,
 081,ci-clean-clone-11,373cd57,.ci/run (35 passed; throughput failed and listed in signoff/pending; 27 minutes),,,,,,,
 082,ci-clean-clone-12,2e7a068,.ci/run (35 passed; throughput failed and listed in signoff/pending; 26 minutes),,,,,,,
+083,ci-clean-clone-13,91c5c5f,.ci/run (35 passed; throughput failed and listed in signoff/pending; 27 minutes),,,,,,,

@@ -108,8 +108,8 @@ layout, the lockstep benches of the grade and the metal revision, and the
 self-tests of the project's own checks; `.ci/run` lists the steps. A miss
 that `signoff/pending` lists is reported as such and does not fail the run;
 the list holds the throughput miss alone. From a clean clone of commit
-2e7a068 with an empty HOME it passed 35 of its 36 steps in 26 minutes, and
-the 36th, `throughput`, failed as listed (run 082).
+91c5c5f with an empty HOME it passed 35 of its 36 steps in 27 minutes, and
+the 36th, `throughput`, failed as listed (run 083).
 
 `make signoff` rebuilds all four configurations to GDS, runs the project's
 own checks on each and then the whole sign-offs on three cores each, in
